@@ -14,6 +14,11 @@ set_case_analysis 0 [get_ports test_mode]
 # scan shift off; the implementation flow sets SCAN_EN_FREE so that shift paths are timed and get hold repair
 if {![info exists ::env(SCAN_EN_FREE)]} {
   set_case_analysis 0 [get_ports scan_en]
+} else {
+  # scan_en changes only between shift and capture, with the scan clock idle, and sign-off holds it in
+  # both modes. left free in the flow only so that the chain inputs are timed, so its own fanout is not
+  # timed at the core period, where its 12,000 loads would take all of the setup repair.
+  set_false_path -from [get_ports scan_en]
 }
 
 # drive, load and derates

@@ -30,7 +30,8 @@ export LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDI
 
 # synthesis
 export SYNTH_HDL_FRONTEND = slang
-export ABC_AREA = 1
+# the speed script: the area script mapped the correlators' 19-bit adders as ripple chains of about 4 ns
+export ABC_AREA = 0
 export ABC_CLOCK_PERIOD_IN_PS = 7273
 export REMOVE_ABC_BUFFERS = 1
 
@@ -57,13 +58,16 @@ export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY = 0.55
 export POST_GLOBAL_PLACE_TCL = $(DRX_HOOKS)/scan_stitch.tcl
+export PRE_RESIZE_TCL = $(DRX_HOOKS)/buffering.tcl
+export DRX_SIZING_RATIO = 6
 export POST_DETAIL_PLACE_TCL = $(DRX_HOOKS)/supplies.tcl
 
 # clock tree
 # the kit's fanout limit of 8 binds clock nets too, so leaf clusters hold 8 sinks at most
 export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 50
-export CTS_BUF_DISTANCE = 100
+# repeaters 200 um apart: at 100 um the core trunk alone took 17 buffers of about 0.115 ns
+export CTS_BUF_DISTANCE = 200
 export PRE_CTS_TCL = $(DRX_HOOKS)/cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(DRX_HOOKS)/post_cts.tcl

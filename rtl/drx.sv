@@ -47,6 +47,7 @@ module drx #(
 
   // core clock and reset
   logic rst_n;
+  logic core_released;
   logic core_gated_clk;
   logic core_gate_enable;
 
@@ -187,7 +188,8 @@ module drx #(
     .clk(core_clk),
     .rst_n(core_rst_n),
     .test_mode(test_mode),
-    .rst_n_sync(rst_n)
+    .rst_n_sync(rst_n),
+    .released(core_released)
   );
 
   drx_clock_gate u_clock_gate (
@@ -200,6 +202,7 @@ module drx #(
   drx_config u_config (
     .clk(core_clk),
     .rst_n(rst_n),
+    .released(core_released),
     .mac_cfg_data(mac_cfg_data),
     .mac_cfg_valid(mac_cfg_valid),
     .mac_cfg_ready(mac_cfg_ready),

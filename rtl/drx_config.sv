@@ -1,6 +1,7 @@
 module drx_config (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        released,
 
   input  logic [7:0]  mac_cfg_data,
   input  logic        mac_cfg_valid,
@@ -73,9 +74,9 @@ module drx_config (
   logic [7:0]  frame_count;
   logic [15:0] read_value;
 
-  // the synchronized reset gates ready directly, so that ready rises on the
+  // the synchronizer's release gates ready directly, so that ready rises on the
   // second core_clk edge after core_rst_n is released and not one edge later
-  assign mac_cfg_ready = rst_n && !status_valid;
+  assign mac_cfg_ready = released && !status_valid;
   assign take = mac_cfg_valid && mac_cfg_ready;
   assign read_strobe = take && link_state == COMMAND && !mac_cfg_data[7];
   assign write_strobe = take && link_state == WRITE_LOW;

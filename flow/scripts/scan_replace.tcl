@@ -15,3 +15,7 @@ foreach inst [$block getInsts] {
   }
 }
 utl::info FLW 910 "$replaced scan flops on scan_en"
+
+# fanout trees sized by gain
+# without this the fanout repair after placement builds large nets from chains of sg13g2_buf_1.
+repair_design -pre_placement -verbose
