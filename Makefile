@@ -61,6 +61,7 @@ finish: finish-stage
 place: place-stage
 	DATABASE=$(RESULTS)/3_place.odb MODE_SDC=$(ROOT)/constraints/func.sdc GRID=1 $(OPENROAD_RUN) $(ROOT)/scripts/check_place.tcl
 	DATABASE=$(RESULTS)/3_place.odb MODE_SDC=$(ROOT)/constraints/shift.sdc $(OPENROAD_RUN) $(ROOT)/scripts/check_place.tcl
+	python3 $(ROOT)/scripts/check_exceptions.py $(RESULTS)/3_place.sdc
 
 .PHONY: check-floorplan
 check-floorplan: place-stage

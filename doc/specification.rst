@@ -309,6 +309,7 @@ While receive is off and for four cycles after the gate opens, receive control h
 
 Every domain has its own active-low asynchronous reset, released through ``drx_reset_sync`` on its own clock.
 In test mode each reset synchronizer passes its port straight through.
+The configuration link takes the core synchronizer's second stage directly for ``mac_cfg_ready``, ahead of the core reset tree, so that the write decode is not timed from the far end of that tree.
 
 .. list-table::
    :header-rows: 1

@@ -1,5 +1,7 @@
 include = "signoff/drx.limits.toml"
 design = "design.json"
+# a flat block of about 96,000 instances on a 2.6 x 1.7 mm die
+patience = 3
 
 [files]
 synth = "build/flow/results/ihp-sg13g2/drx/base/1_2_yosys.v"

@@ -16,6 +16,15 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 910 "$replaced scan flops on scan_en"
 
+# crossing exceptions again
+# the swap drops the replaced flops from every exception's -to list, which turned each 5 ns crossing bound
+# into a bound on every path of its clock and each hold false path into one for the whole clock. the
+# stale exceptions are removed and the constraints read again.
+foreach start [list {*}[all_clocks] {*}[get_ports *_rst_n]] {
+  unset_path_exceptions -from $start
+}
+read_sdc $::env(FUNC_SDC)
+
 # fanout trees sized by gain
 # without this the fanout repair after placement builds large nets from chains of sg13g2_buf_1.
 repair_design -pre_placement -verbose
