@@ -37,13 +37,13 @@ set_output_delay {*}$core -max $quarter [get_ports {mac_rx_* mac_cfg_ready core_
 set_output_delay {*}$core -min 0.0 [get_ports {mac_rx_* mac_cfg_ready core_scan_out*}]
 
 foreach lane {0 1 2 3} {
-  set data [get_ports ant${lane}_data*]
-  set_input_delay -clock ant$lane -max $quarter $data
-  set_input_delay -clock ant$lane -min 0.0 $data
-  set_input_delay -clock ant$lane -clock_fall -add_delay -max $quarter $data
-  set_input_delay -clock ant$lane -clock_fall -add_delay -min 0.0 $data
-
   set lane_clock [at_mean_arrival ant$lane]
+  set data [get_ports ant${lane}_data*]
+  set_input_delay {*}$lane_clock -max $quarter $data
+  set_input_delay {*}$lane_clock -min 0.0 $data
+  set_input_delay {*}$lane_clock -clock_fall -add_delay -max $quarter $data
+  set_input_delay {*}$lane_clock -clock_fall -add_delay -min 0.0 $data
+
   set_input_delay {*}$lane_clock -max $quarter [get_ports "ant${lane}_rst_n ant${lane}_scan_in"]
   set_input_delay {*}$lane_clock -min 0.0 [get_ports "ant${lane}_rst_n ant${lane}_scan_in"]
   set_output_delay {*}$lane_clock -max $quarter [get_ports ant${lane}_scan_out]

@@ -1,3 +1,6 @@
+# supply rails first
+source [file join [file dirname [info script]] rails.tcl]
+
 # antenna diodes at the macros
 # the SRAM abstract carries no antenna values, so check_antennas can pass nets that cross a macro edge while
 # the layout breaks the rule. a diode goes beside every driven macro input and beside every gate that a
