@@ -90,25 +90,38 @@ signoff: finish
 	status=$$?; $(MAKE) -k -C $(ROOT) own-checks || status=1; exit $$status
 
 # the project's own checks of what signoff does not measure, on the final database
+# the flow's one SPEF serves both corners
+FINAL_DATABASE = $(RESULTS)/6_final.odb
 FINAL_NETLIST = $(RESULTS)/6_final.v
+FINAL_SPEF = $(RESULTS)/6_final.spef
+FINAL_PARASITICS = SPEF_SLOW=$(FINAL_SPEF) SPEF_FAST=$(FINAL_SPEF)
 
-.PHONY: own-checks gray-buses clock-trees fourstate scan-shift power-modes
-own-checks: gray-buses clock-trees fourstate scan-shift power-modes
+.PHONY: own-checks gray-buses clock-trees fourstate scan-shift power-modes utilization macro-hold region-density-final
+own-checks: gray-buses clock-trees fourstate scan-shift power-modes utilization macro-hold region-density-final
 
 gray-buses: finish
-	DATABASE=$(RESULTS)/6_final.odb $(OPENROAD_RUN) $(ROOT)/scripts/gray_buses.tcl
+	DATABASE=$(FINAL_DATABASE) $(FINAL_PARASITICS) $(OPENROAD_RUN) $(ROOT)/scripts/gray_buses.tcl
 
 clock-trees: finish
-	DATABASE=$(RESULTS)/6_final.odb $(OPENROAD_RUN) $(ROOT)/scripts/clock_trees.tcl
+	DATABASE=$(FINAL_DATABASE) $(FINAL_PARASITICS) $(OPENROAD_RUN) $(ROOT)/scripts/clock_trees.tcl
 
 fourstate: finish
 	$(ROOT)/scripts/fourstate/run.sh $(FINAL_NETLIST) $(BUILD)/fourstate
 
 scan-shift: finish
-	$(ROOT)/scripts/scan_shift/run.sh $(RESULTS)/6_final.odb $(FINAL_NETLIST) $(BUILD)/scan_shift
+	$(ROOT)/scripts/scan_shift/run.sh $(FINAL_DATABASE) $(FINAL_NETLIST) $(BUILD)/scan_shift
 
 power-modes: finish
-	$(ROOT)/scripts/power_modes.sh $(RESULTS)/6_final.odb $(FINAL_NETLIST) $(BUILD)/power_modes
+	SPEF=$(FINAL_SPEF) $(ROOT)/scripts/power_modes.sh $(FINAL_DATABASE) $(FINAL_NETLIST) $(BUILD)/power_modes
+
+utilization: finish
+	DATABASE=$(FINAL_DATABASE) $(OPENROAD_RUN) $(ROOT)/scripts/utilization.tcl
+
+macro-hold: finish
+	DATABASE=$(FINAL_DATABASE) $(FINAL_PARASITICS) $(OPENROAD_RUN) $(ROOT)/scripts/macro_hold.tcl
+
+region-density-final: finish
+	DATABASE=$(FINAL_DATABASE) $(OPENROAD_RUN) $(ROOT)/scripts/region_density.tcl
 
 # hand-off views, one session a corner
 .PHONY: views

@@ -1,12 +1,27 @@
-# insertion delay and skew of the five clock trees, run in openroad with DATABASE set (and CORNER, SDC, SPEF_SLOW, SPEF_FAST to override)
+# insertion delay and skew of the five clock trees, run in openroad with DATABASE set (and CORNER, SDC, SPEF_SLOW, SPEF_FAST to override,
+# CLOCK_INSERTION_NS, CLOCK_CORE_SKEW_NS and CLOCK_LANE_SKEW_NS to tighten)
 set check_name CLOCK
 source [file join [file dirname [file normalize [info script]]] corner_session.tcl]
-set limits [dict create core {0.6 2.7} ant0 {0.5 2.7} ant1 {0.5 2.7} ant2 {0.5 2.7} ant3 {0.5 2.7}]
+set insertion_limit [limit CLOCK_INSERTION_NS 2.7]
+set core_skew_limit [limit CLOCK_CORE_SKEW_NS 0.6]
+set lane_skew_limit [limit CLOCK_LANE_SKEW_NS 0.5]
+set limits [dict create core [list $core_skew_limit $insertion_limit]]
+foreach lane {ant0 ant1 ant2 ant3} {
+  dict set limits $lane [list $lane_skew_limit $insertion_limit]
+}
 
 require_database
 if {![info exists ::env(CORNER)]} {
-  run_corners tree 10 "clock and corner" [format "%-6s %-5s %6s %12s %9s %s" clock corner sinks insertion_ns skew_ns result] \
-    "%-6s %-5s %6d %12.3f %9.3f %s" "every tree within its skew and insertion delay at both corners"
+  lassign [run_corners tree [format "%-6s %-5s %6s %12s %9s %s" clock corner sinks insertion_ns skew_ns result] \
+    "%-6s %-5s %6d %12.3f %9.3f %s"] failed rows
+  set figures {}
+  foreach {group pattern skew_limit} [list core core $core_skew_limit lanes ant* $lane_skew_limit] {
+    set group_rows [lsearch -all -inline -index 0 -glob $rows $pattern]
+    lappend figures [format "%s insertion %.3f ns (limit %.1f), skew %.3f ns (limit %.1f)" $group \
+      [tcl::mathfunc::max 0 {*}[lmap row $group_rows {lindex $row 3}]] $insertion_limit \
+      [tcl::mathfunc::max 0 {*}[lmap row $group_rows {lindex $row 4}]] $skew_limit]
+  }
+  corner_result $failed $rows 10 "clock and corner" [join $figures {, }]
 }
 
 # corner of this session

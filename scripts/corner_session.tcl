@@ -28,33 +28,60 @@ proc run_session {variable value tag} {
   return [list $status $results]
 }
 
-# both corners, one session each, and their summary
+# a limit that the environment may tighten but never loosen
+proc limit {variable value {bound max}} {
+  if {![info exists ::env($variable)]} {
+    return $value
+  }
+  set given $::env($variable)
+  if {![string is double -strict $given]} {
+    fail_early "$variable is not a number: $given"
+  }
+  if {($bound eq "max" && $given > $value) || ($bound eq "min" && $given < $value)} {
+    fail_early "$variable $given would loosen the limit of $value"
+  }
+  return $given
+}
+
+# both corners, one session each, and their table
 # A session holds one corner only, so that every arrival in it belongs to that corner.
-proc run_corners {tag expected subject heading row_format pass_message} {
+proc run_corners {tag heading row_format} {
   set failed 0
-  set summary {}
+  set rows {}
   foreach corner {slow fast} {
     lassign [run_session CORNER $corner $tag] status results
     if {$status} {
       set failed 1
     }
-    lappend summary {*}$results
+    lappend rows {*}$results
   }
   unset ::env(CORNER)
   puts ""
   puts $heading
-  foreach entry $summary {
-    puts [format $row_format {*}$entry]
+  foreach row $rows {
+    puts [format $row_format {*}$row]
   }
-  if {[llength $summary] != $expected} {
-    puts "$::check_name FAIL: [llength $summary] of $expected $subject results"
+  return [list $failed $rows]
+}
+
+# result line over both corners; a row passes only when its last word is pass
+proc corner_result {failed rows expected subject figures} {
+  set misses [llength [lsearch -all -not -exact [lmap row $rows {lindex $row end}] pass]]
+  set problems {}
+  if {[llength $rows] != $expected} {
+    lappend problems "[llength $rows] of $expected $subject results"
+  }
+  if {$misses} {
+    lappend problems "$misses of [llength $rows] $subject results miss"
+  }
+  if {$failed && ![llength $problems]} {
+    lappend problems "a corner session failed"
+  }
+  if {[llength $problems]} {
+    puts "$::check_name FAIL: [join $problems {, }]; $figures"
     exit 1
   }
-  if {$failed} {
-    puts "$::check_name FAIL"
-    exit 1
-  }
-  puts "$::check_name PASS: $pass_message"
+  puts "$::check_name PASS: $expected of $expected $subject results pass; $figures"
   exit 0
 }
 
@@ -106,6 +133,39 @@ proc propagate_built_clocks {} {
   return "ideal (no clock tree yet)"
 }
 
+# every driver with a load must have parasitics, input ports included
+# Open drivers, such as the tree's dummy loads and the macros' unused outputs, have nothing to annotate.
+proc require_annotation {source} {
+  sta::redirect_string_begin
+  report_parasitic_annotation -report_unannotated
+  set report [sta::redirect_string_end]
+  set missing {}
+  foreach line [split $report \n] {
+    set name [string trim $line]
+    if {$name eq "" || [string match Found* $name]} {
+      continue
+    }
+    set slash [string last / $name]
+    if {$slash < 0} {
+      lappend missing $name
+      continue
+    }
+    set driver [get_pins -quiet [string map {[ \\[ ] \\]} [string range $name 0 $slash-1]][string range $name $slash end]]
+    if {![llength $driver]} {
+      lappend missing $name
+      continue
+    }
+    set net [get_nets -quiet -of_objects $driver]
+    if {$net ne "NULL" && [llength $net] && ([llength [get_pins -quiet -of_objects $net -filter "direction == input"]] \
+        || [llength [get_ports -quiet -of_objects $net -filter "direction == output"]])} {
+      lappend missing $name
+    }
+  }
+  if {[llength $missing]} {
+    fail_early "[llength $missing] driven nets have no parasitics from $source, such as [join [lrange $missing 0 4] {, }]"
+  }
+}
+
 # parasitics from a SPEF file, the routing or the placement
 proc load_parasitics {spef_variable {require_placement 0}} {
   set block [ord::get_db_block]
@@ -130,10 +190,12 @@ proc load_parasitics {spef_variable {require_placement 0}} {
       fail_early "parasitics $::env($spef_variable) not found"
     }
     read_spef $::env($spef_variable)
+    require_annotation $::env($spef_variable)
     return "read from $::env($spef_variable)"
   }
   if {$routed} {
     extract_parasitics -ext_model_file $flow_home/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
+    require_annotation "the extraction"
     return "extracted from the routing with the platform's typical rules"
   }
   if {$require_placement && !$placed} {

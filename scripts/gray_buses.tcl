@@ -1,13 +1,18 @@
-# Gray pointer buses against the crossing bounds, run in openroad with DATABASE set (and CORNER, SDC, SPEF_SLOW, SPEF_FAST to override)
+# Gray pointer buses against the crossing bounds, run in openroad with DATABASE set (and CORNER, SDC, SPEF_SLOW, SPEF_FAST to override,
+# GRAY_MAX_NS and GRAY_SPREAD_NS to tighten)
 set check_name GRAY
 source [file join [file dirname [file normalize [info script]]] corner_session.tcl]
-set delay_limit 5.0
-set spread_limit 1.5
+set delay_limit [limit GRAY_MAX_NS 5.0]
+set spread_limit [limit GRAY_SPREAD_NS 1.5]
 
 require_database
 if {![info exists ::env(CORNER)]} {
-  run_corners bus 16 "bus and corner" [format "%-7s %-6s %-5s %9s %10s %s" bus lane corner max_ns spread_ns result] \
-    "%-7s %-6s %-5s %9.3f %10.3f %s" "every bus within $delay_limit ns and a spread of $spread_limit ns at both corners"
+  lassign [run_corners bus [format "%-7s %-6s %-5s %9s %10s %s" bus lane corner max_ns spread_ns result] \
+    "%-7s %-6s %-5s %9.3f %10.3f %s"] failed rows
+  set longest [tcl::mathfunc::max 0 {*}[lmap row $rows {lindex $row 3}]]
+  set spread [tcl::mathfunc::max 0 {*}[lmap row $rows {lindex $row 4}]]
+  corner_result $failed $rows 16 "bus and corner" \
+    [format "worst delay %.3f ns (limit %.1f), worst spread %.3f ns (limit %.1f)" $longest $delay_limit $spread $spread_limit]
 }
 
 # corner of this session

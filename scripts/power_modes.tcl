@@ -1,7 +1,8 @@
-# standard-cell power at full load and idle, run in openroad with DATABASE, FULL_SAIF and IDLE_SAIF set (scripts/power_modes.sh does)
+# standard-cell power at full load and idle, run in openroad with DATABASE, FULL_SAIF and IDLE_SAIF set (scripts/power_modes.sh does),
+# POWER_IDLE_PCT to tighten
 set check_name POWER
 source [file join [file dirname [file normalize [info script]]] corner_session.tcl]
-set idle_limit_pct 15.0
+set idle_limit_pct [limit POWER_IDLE_PCT 15.0]
 set annotation_limit_pct 95.0
 
 foreach name {DATABASE FULL_SAIF IDLE_SAIF} {
@@ -47,11 +48,12 @@ if {![info exists ::env(POWER_MODE)]} {
     exit 1
   }
   set ratio [expr {100.0 * $idle / $full}]
+  set figures [format "idle %.3f mW is %.1f %% of full load %.3f mW (limit %.1f %%)" $idle $ratio $full $idle_limit_pct]
   if {$ratio > $idle_limit_pct} {
-    puts [format "POWER FAIL: idle is %.1f %% of full load (limit %.0f %%)" $ratio $idle_limit_pct]
+    puts "POWER FAIL: $figures"
     exit 1
   }
-  puts [format "POWER PASS: idle is %.1f %% of full load (limit %.0f %%)" $ratio $idle_limit_pct]
+  puts "POWER PASS: $figures"
   exit 0
 }
 

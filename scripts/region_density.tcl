@@ -1,7 +1,11 @@
-set kit $::env(FLOW_HOME)/platforms/ihp-sg13g2
-read_lef $kit/lef/sg13g2_tech.lef
-read_lef $kit/lef/sg13g2_stdcell.lef
-read_lef $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
+# cell density of the floorplan's regions against the plan, run in openroad with DATABASE set (REGION_MARGIN_PCT to tighten)
+set check_name REGION
+source [file join [file dirname [file normalize [info script]]] corner_session.tcl]
+
+# A region may run lighter than planned, and only a fuller one crowds the routes through it.
+set margin_pct [limit REGION_MARGIN_PCT 3.0]
+
+require_database
 read_db $::env(DATABASE)
 
 set block [ord::get_db_block]
@@ -44,7 +48,9 @@ proc inside {x y box} {
   return [expr {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1}]
 }
 
-puts [format "%-16s %14s %9s %9s %22s" region "size um" planned measured "planned units inside"]
+puts [format "%-16s %14s %9s %9s %22s %s" region "size um" planned measured "planned units inside" result]
+set misses {}
+set worst_excess ""
 foreach {name box planned prefixes} $regions {
   lassign $box x0 y0 x1 y1
   set area [expr {double($x1 - $x0) * ($y1 - $y0)}]
@@ -74,7 +80,24 @@ foreach {name box planned prefixes} $regions {
   }
   set density [expr {100.0 * $cell_area / $area}]
   set share [expr {$own_total ? 100.0 * $own_inside / $own_total : 0.0}]
-  puts [format "%-16s %6.0f x %5.0f %8d%% %8.1f%% %21.1f%%" $name \
+  set excess [expr {$density - $planned}]
+  if {$worst_excess eq "" || $excess > [lindex $worst_excess 1]} {
+    set worst_excess [list $name $excess]
+  }
+  set result pass
+  if {$own_total == 0 || $excess > $margin_pct} {
+    set result fail
+    lappend misses $name
+  }
+  puts [format "%-16s %6.0f x %5.0f %8d%% %8.1f%% %21.1f%% %s" $name \
     [expr {($x1 - $x0) / double($units_per_micron)}] [expr {($y1 - $y0) / double($units_per_micron)}] \
-    $planned $density $share]
+    $planned $density $share $result]
 }
+
+set figures [format "largest excess over the plan %+.1f points in %s (margin %.1f)" [lindex $worst_excess 1] [lindex $worst_excess 0] $margin_pct]
+if {[llength $misses]} {
+  puts "REGION FAIL: [join $misses {, }] above plan; $figures"
+  exit 1
+}
+puts "REGION PASS: no region more than $margin_pct points above its planned density; $figures"
+exit 0

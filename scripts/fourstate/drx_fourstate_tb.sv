@@ -46,8 +46,11 @@ module drx_fourstate_tb;
 
   // checking
   // Failures are counted by kind, so that a flood of one kind cannot hide another.
-  int  failures [4] = '{0, 0, 0, 0};
-  string kinds [4] = '{"control output unknown", "scan output unknown", "byte unknown while valid", "configuration link"};
+  // Scan outputs are listed but not failed: they are test outputs, and a chain may end on a flop without reset.
+  int  failures [3] = '{0, 0, 0};
+  string kinds [3] = '{"control output unknown", "byte unknown while valid", "configuration link"};
+  wire [11:0] scan_out = {ant_scan_out, core_scan_out};
+  int  scan_unknown [12];
   int  packets = 0;
   int  bytes = 0;
   int  checked = 0;
@@ -64,16 +67,23 @@ module drx_fourstate_tb;
     return ^value === 1'bx;
   endfunction
 
+  function automatic string scan_name(input int index);
+    if (index < 8)
+      return $sformatf("core_scan_out[%0d]", index);
+    return $sformatf("ant%0d_scan_out", index - 8);
+  endfunction
+
   always @(posedge core_clk) begin
     cycle <= cycle + 1;
     if (checking) begin
       checked++;
       if (unknown({mac_rx_valid, mac_rx_first, mac_rx_last, mac_cfg_ready}))
         fail(0, $sformatf("valid %b first %b last %b ready %b", mac_rx_valid, mac_rx_first, mac_rx_last, mac_cfg_ready));
-      if (unknown(core_scan_out) || unknown({4'b0000, ant_scan_out}))
-        fail(1, $sformatf("core %b lanes %b", core_scan_out, ant_scan_out));
+      for (int index = 0; index < 12; index++)
+        if (scan_out[index] !== 1'b0 && scan_out[index] !== 1'b1)
+          scan_unknown[index]++;
       if (mac_rx_valid === 1'b1 && unknown(mac_rx_data))
-        fail(2, $sformatf("%b", mac_rx_data));
+        fail(1, $sformatf("%b", mac_rx_data));
       if (mac_rx_valid === 1'b1) begin
         bytes++;
         if (mac_rx_last === 1'b1)
@@ -93,7 +103,7 @@ module drx_fourstate_tb;
       @(posedge core_clk);
     end
     if (waited == READY_TIMEOUT_CYCLES)
-      fail(3, $sformatf("byte 0x%02h not taken in %0d cycles", value, READY_TIMEOUT_CYCLES));
+      fail(2, $sformatf("byte 0x%02h not taken in %0d cycles", value, READY_TIMEOUT_CYCLES));
     #INPUT_DELAY_NS;
     mac_cfg_valid = 1'b0;
     mac_cfg_data = 8'h00;
@@ -114,7 +124,7 @@ module drx_fourstate_tb;
       @(posedge core_clk);
     end
     if (packets < expected)
-      fail(3, $sformatf("no answer to the read of 0x%02h", address));
+      fail(2, $sformatf("no answer to the read of 0x%02h", address));
     #INPUT_DELAY_NS;
   endtask
 
@@ -125,6 +135,9 @@ module drx_fourstate_tb;
 
   // sequence
   initial begin
+    string summary;
+    string problems = "";
+    string scan_list = "";
     wait_cycles(RESET_CYCLES);
     ant_rst_n = 4'b1111;
     core_rst_n = 1'b1;
@@ -142,13 +155,22 @@ module drx_fourstate_tb;
     wait_cycles(ACTIVE_CYCLES);
     read_register(REGISTER_STATUS);
 
-    $display("%0d core cycles checked, %0d bytes and %0d packets seen", checked, bytes, packets);
-    for (int kind = 0; kind < 4; kind++) begin
+    summary = $sformatf("%0d core cycles checked after reset, %0d bytes and %0d packets", checked, bytes, packets);
+    for (int kind = 0; kind < 3; kind++) begin
       if (failures[kind] > 0)
-        $display("FOURSTATE FAIL: %s in %0d checks", kinds[kind], failures[kind]);
+        problems = {problems, ", ", $sformatf("%s in %0d checks", kinds[kind], failures[kind])};
     end
-    if (failures[0] + failures[1] + failures[2] + failures[3] == 0)
-      $display("FOURSTATE PASS");
+    for (int index = 0; index < 12; index++) begin
+      if (scan_unknown[index] > 0)
+        scan_list = {scan_list, ", ", $sformatf("%s in %0d cycles", scan_name(index), scan_unknown[index])};
+    end
+    if (scan_list == "")
+      scan_list = ", none";
+    $display("scan outputs unknown, not checked: %s", scan_list.substr(2, scan_list.len() - 1));
+    if (problems == "")
+      $display("FOURSTATE PASS: mac_rx_valid, mac_rx_first, mac_rx_last and mac_cfg_ready known; %s", summary);
+    else
+      $display("FOURSTATE FAIL: %s; %s", problems.substr(2, problems.len() - 1), summary);
     $finish;
   end
 

@@ -50,6 +50,7 @@ module drx_scan_tb;
   initial begin
     int longest = 0;
     int failures = 0;
+    int flops = 0;
     int value;
     int bit_index;
     for (int chain = 0; chain < CHAINS; chain++) begin
@@ -90,16 +91,19 @@ module drx_scan_tb;
     end
 
     for (int chain = 0; chain < CHAINS; chain++) begin
+      flops += length[chain];
       if (matched[chain] == PATTERN_BITS) begin
         $display("%-16s %5d flops: %0d bits out after %0d cycles", names[chain], length[chain], PATTERN_BITS, length[chain]);
       end else begin
-        $display("SCAN FAIL: %-16s %5d flops: %0d of %0d bits out after %0d cycles, first miss at bit %0d",
+        $display("%-16s %5d flops: %0d of %0d bits out after %0d cycles, first miss at bit %0d",
                  names[chain], length[chain], matched[chain], PATTERN_BITS, length[chain], first_miss[chain]);
         failures++;
       end
     end
     if (failures == 0)
-      $display("SCAN PASS");
+      $display("SCAN PASS: %0d of %0d chains shift %0d bits through, %0d flops, longest chain %0d", CHAINS, CHAINS, PATTERN_BITS, flops, longest);
+    else
+      $display("SCAN FAIL: %0d of %0d chains lose bits, %0d flops, longest chain %0d", failures, CHAINS, flops, longest);
     $finish;
   end
 

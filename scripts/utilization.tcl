@@ -1,0 +1,54 @@
+# utilization of the core, run in openroad with DATABASE set (UTILIZATION_PCT to tighten)
+set check_name UTILIZATION
+source [file join [file dirname [file normalize [info script]]] corner_session.tcl]
+set limit_pct [limit UTILIZATION_PCT 53.0]
+
+require_database
+read_db $::env(DATABASE)
+set block [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
+
+# areas
+# Fill and decap cells are left out, since they only cover the rows that the placement left empty.
+set cells 0.0
+set cell_count 0
+set macros 0.0
+set macro_count 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isFiller]} {
+    continue
+  }
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $micron / $micron}]
+  if {[$master isBlock]} {
+    set macros [expr {$macros + $area}]
+    incr macro_count
+  } else {
+    set cells [expr {$cells + $area}]
+    incr cell_count
+  }
+}
+set core [$block getCoreArea]
+set core_area [expr {double([$core dx]) * [$core dy] / $micron / $micron}]
+if {$core_area <= 0.0 || $cell_count == 0} {
+  fail_early "the database holds no placed design"
+}
+if {$macro_count != 8} {
+  fail_early "$macro_count macros found, 8 expected"
+}
+
+# The specification's utilization is the cells and macros over the core. The cells' share of
+# the core outside the macros is printed beside it.
+set utilization [expr {100.0 * ($cells + $macros) / $core_area}]
+set free_share [expr {100.0 * $cells / ($core_area - $macros)}]
+puts [format "core %.2f x %.2f um, %.0f um2" [expr {double([$core dx]) / $micron}] [expr {double([$core dy]) / $micron}] $core_area]
+puts [format "standard cells %d, %.0f um2 (fill and decap left out)" $cell_count $cells]
+puts [format "macros %d, %.0f um2" $macro_count $macros]
+puts [format "standard cells over the core outside the macros %.1f %%" $free_share]
+set figures [format "cells and macros %.2f %% of the core (limit %.1f %%)" $utilization $limit_pct]
+if {$utilization > $limit_pct} {
+  puts "UTILIZATION FAIL: $figures"
+  exit 1
+}
+puts "UTILIZATION PASS: $figures"
+exit 0
