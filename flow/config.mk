@@ -72,6 +72,9 @@ export PRE_CTS_TCL = $(DRX_HOOKS)/cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(DRX_HOOKS)/post_cts.tcl
 export SETUP_SLACK_MARGIN = 0.05
+# repair works at the slow corner, where an SRAM input allows 0.595 ns; the typical and fast views allow 0.8 and 0.64 times that
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 10
 export HOLD_SLACK_MARGIN = 0.05
 
 # routing and finishing, with no decap among the fill cells

@@ -1,5 +1,5 @@
 # macro clock pins onto the register tree
-# each pin joins the nearest leaf net below its old root that still drives fewer than eight pins (the fanout limit).
+# each pin gets a buffer on the nearest leaf net below its old root that still drives fewer than eight pins (the fanout limit).
 set block [ord::get_db_block]
 
 proc tree_leaves {root} {
@@ -11,7 +11,8 @@ proc tree_leaves {root} {
     set below 0
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      if {![$iterm isInputSignal] || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      if {![$iterm isInputSignal] || ![string match sg13g2_buf_* [[$inst getMaster] getName]]
+          || [string match clkbuf_macro_* [$inst getName]]} {
         continue
       }
       # the tree builder's dummy loads are buffers that drive nothing
@@ -52,7 +53,17 @@ foreach entry $::macro_clock_pins {
   if {$best eq ""} {
     utl::error FLW 950 "no leaf of $root can take $name/$pin"
   }
-  $iterm connect $best
+
+  # a buffer of its own at the macro's clock pin
+  # the pin sits mid-edge on a 700 um macro, and a leaf that drove it over that distance broke the clock slew limit.
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] clkbuf_macro_[string map {. _} $name]_$pin]
+  set net [odb::dbNet_create $block clknet_macro_[string map {. _} $name]_$pin]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $best
+  [$buffer findITerm X] connect $net
+  $iterm connect $net
+  $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+  $buffer setPlacementStatus PLACED
 }
 
 # port budgets against the built tree, then repair
