@@ -74,7 +74,8 @@ foreach lane {0 1 2 3} {
 # every crossing ends on the first stage of a synchronizer (drx_sync) and every reset port on its reset
 # synchronizer (drx_reset_sync).
 # each gets a 5 ns bound without clock latency and no hold check, because the clocks are asynchronous.
-set core_reset [get_cells u_reset_sync.*_stage*]
+# the second stage of each reset synchronizer takes the name of its release output in the netlist
+set core_reset [get_cells {u_reset_sync.*_stage* u_reset_sync.released*}]
 # core reset port to its synchronizer
 set_max_delay 5.0 -ignore_clock_latency -from [get_ports core_rst_n] -to $core_reset
 # core reset port, asynchronous assertion
@@ -83,7 +84,7 @@ set_false_path -hold -from [get_ports core_rst_n] -to $core_reset
 foreach lane {0 1 2 3} {
   set to_lane [get_cells -filter "full_name !~ u_lane${lane}.u_reset_sync.*" u_lane${lane}.*.first_stage*]
   set to_core [get_cells u_ring${lane}.*.first_stage*]
-  set lane_reset [get_cells u_lane${lane}.u_reset_sync.*_stage*]
+  set lane_reset [get_cells "u_lane${lane}.u_reset_sync.*_stage* u_lane${lane}.u_reset_sync.released*"]
 
   # receive enable, caught-up level and read pointer into lane synchronizers
   set_max_delay 5.0 -ignore_clock_latency -from [get_clocks core] -to $to_lane

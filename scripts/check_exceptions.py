@@ -28,6 +28,19 @@ def main():
     if not found:
         print(f"EXCEPTIONS FAIL: no crossing bound in {sys.argv[1]}")
         return 1
+    # each reset port's bound ends on both flops of its synchronizer
+    # write_sdc may repeat a cell under a numbered alias, so cells count by name without it
+    def flops(command):
+        names = re.findall(r"get_cells \{([^}]*)\}", command)
+        return {re.sub(r"(?<=_)_\d+$", "", name) for name in names}
+
+    short = [command for command in found if re.search(r"-from \[get_ports \{?\w+_rst_n", command)
+             and command.startswith("set_max_delay") and len(flops(command)) < 2]
+    for command in short[:5]:
+        print(f"  reset bound on fewer than two flops: {command[:160]}")
+    if short:
+        print(f"EXCEPTIONS FAIL: {len(short)} reset bounds miss a synchronizer flop")
+        return 1
     for command in bare[:5]:
         print(f"  without endpoints: {command[:160]}")
     if bare:
