@@ -80,6 +80,10 @@ region-density: place-stage
 picture: place-stage
 	DATABASE=$(RESULTS)/3_place.odb IMAGE=$(BUILD)/place.png QT_QPA_PLATFORM=offscreen $(OPENROAD_RUN) $(HOOKS)/picture.tcl
 
+.PHONY: picture-final
+picture-final: finish
+	DATABASE=$(RESULTS)/6_final.odb IMAGE=$(BUILD)/route.png ROUTING=1 QT_QPA_PLATFORM=offscreen $(OPENROAD_RUN) $(HOOKS)/picture.tcl
+
 .PHONY: early
 early: place-stage
 	cd $(ROOT) && signoff run signoff/drx.toml -j $(NUM_CORES) --early $(RESULTS)/3_place.odb
@@ -137,10 +141,16 @@ views: finish
 	cp $(ROOT)/constraints/func.sdc $(VIEWS)/drx_func.sdc
 	cp $(ROOT)/constraints/shift.sdc $(VIEWS)/drx_shift.sdc
 
-# continuous integration: sign-off groups on the sources, then the flow through placement and its checks
-.PHONY: test
+# continuous integration: sign-off groups on the sources, and the flow through placement and its checks
+# the two halves run side by side, 6 signoff jobs beside the flow's 8 threads
+.PHONY: test test-sources test-flow
 test:
-	cd $(ROOT) && signoff run signoff/drx.toml -j $(NUM_CORES) --only lock,design,bench,coverage,mutants --out build/signoff/drx.sources
+	$(MAKE) -C $(ROOT) -j 2 --output-sync=target test-sources test-flow
+
+test-sources:
+	cd $(ROOT) && signoff run signoff/drx.toml -j 6 --only lock,design,bench,coverage,mutants --out build/signoff/drx.sources
+
+test-flow:
 	$(MAKE) -C $(ROOT) place check-floorplan early
 
 .PHONY: clean
