@@ -38,10 +38,13 @@ if {$min_layer ni {Metal1 Metal2 Metal3}} {
 }
 
 # utilization: cells and macros over the core, 53 % within 3 points
-# before the clock tree is built, the flow's allowance for the trees and repair is added to the cells
+# before the clock tree is built, the flow's allowance for the trees and repair is added to the cells other
+# than buffers, as the outline hook sizes the core. buffers placed before the tree count against that allowance,
+# and in full only where they exceed it.
 set die [$block getDieArea]
 set core [$block getCoreArea]
 set cells 0.0
+set buffers 0.0
 set macros_area 0.0
 set tree_built 0
 foreach inst [$block getInsts] {
@@ -52,6 +55,8 @@ foreach inst [$block getInsts] {
   set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
   if {[$master isBlock]} {
     set macros_area [expr {$macros_area + $area}]
+  } elseif {[string match sg13g2_buf_* [$master getName]]} {
+    set buffers [expr {$buffers + $area}]
   } else {
     set cells [expr {$cells + $area}]
   }
@@ -60,12 +65,14 @@ foreach inst [$block getInsts] {
   }
 }
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
-set utilization [expr {100.0 * ($cells + $macros_area) / $core_area}]
+set utilization [expr {100.0 * ($cells + $buffers + $macros_area) / $core_area}]
 puts [format "utilization %.1f %%" $utilization]
 if {!$tree_built} {
   set allowance [expr {[dict exists $settings GROWTH_ALLOWANCE] ? [dict get $settings GROWTH_ALLOWANCE] : 0}]
-  set utilization [expr {100.0 * ($cells * (1.0 + $allowance / 100.0) + $macros_area) / $core_area}]
-  puts [format "utilization %.1f %% with the %s %% allowance for trees and repair" $utilization $allowance]
+  set grown [expr {max($cells * (1.0 + $allowance / 100.0), $cells + $buffers)}]
+  set utilization [expr {100.0 * ($grown + $macros_area) / $core_area}]
+  puts [format "utilization %.1f %% with the %s %% allowance for trees and repair, buffers %.0f um2 of it" \
+    $utilization $allowance $buffers]
 }
 if {abs($utilization - 53.0) > 3.0} {
   fail [format "utilization %.1f %% is not within 3 points of 53 %%" $utilization]
