@@ -452,6 +452,13 @@ TopMetal2 is left to the chip, whose straps are assumed at a pitch of 150 um, an
 Static drop is at most 3 % of the supply on each rail.
 Signals are routed on Metal1 to Metal5.
 
+Freeze
+------
+
+The RTL is frozen as of commit 52aa959, the RTL of the second routed pass.
+The outline at freeze is a die of 2660.64 x 1772.82 um with the core from (10.08, 11.34) to (2650.56, 1761.48) um, as the flow's outline hook derives it from the synthesized area.
+A later change to rtl/ needs a reason from a report, a review or a failing test, given in its commit.
+
 Sizes and margins
 -----------------
 

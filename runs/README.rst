@@ -3,8 +3,7 @@ Runs
 
 Every run that decided something, with the commit of its RTL and flow.
 The bench and mutant figures are in `bench <bench.rst>`_ (commit d7f512a).
-WNS and TNS are core setup at the slow corner in ``func``, with placement parasitics and ideal clocks.
-Overflow and DRC count need routing, which no run has reached yet.
+WNS and TNS are core setup at the slow corner in ``func``: with placement parasitics and ideal clocks up to the placement, propagated clocks from the clock tree on, and signoff's extraction for the routed run.
 
 .. list-table::
    :header-rows: 1
@@ -54,3 +53,12 @@ Overflow and DRC count need routing, which no run has reached yet.
      - not run
      - not run
      - +0.2% cell area over the placement
+   * - `first routed pass <first_routed_pass.rst>`_, whole signoff
+     - 2753cde
+     - GDS, ``signoff run`` (FAIL)
+     - -3.600
+     - -1,421 (1,638 endpoints)
+     - -0.542 (func), -1.360 (shift)
+     - 0
+     - 3,008 (``M1.b``, ``M1.e``)
+     - 52.97% utilization, wire 4.20 m

@@ -205,3 +205,14 @@ proc load_parasitics {spef_variable {require_placement 0}} {
   estimate_parasitics -placement
   return "estimated from placement (no routing, no SPEF)"
 }
+
+# libraries, design, clocks and parasitics of the session's corner
+proc open_corner {} {
+  set corner $::env(CORNER)
+  read_libraries $corner
+  read_design
+  set clocks [propagate_built_clocks]
+  set parasitics [load_parasitics SPEF_[string toupper $corner]]
+  puts "corner $corner: parasitics $parasitics, clocks $clocks"
+  return $corner
+}

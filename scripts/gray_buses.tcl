@@ -16,12 +16,7 @@ if {![info exists ::env(CORNER)]} {
 }
 
 # corner of this session
-set corner $::env(CORNER)
-read_libraries $corner
-read_design
-set clocks [propagate_built_clocks]
-set parasitics [load_parasitics SPEF_[string toupper $corner]]
-puts "corner $corner: parasitics $parasitics, clocks $clocks"
+set corner [open_corner]
 set block [ord::get_db_block]
 
 # launching flop of a data pin, through buffers
