@@ -24,7 +24,7 @@ OPENROAD_RUN = $(OPENROAD) -exit -no_init -threads $(NUM_CORES)
 # stage inputs
 SYNTH_INPUTS = $(ROOT)/flow/config.mk $(ROOT)/constraints/func.sdc $(sort $(wildcard $(RTL_DIR)/*.sv))
 FLOORPLAN_INPUTS = $(addprefix $(HOOKS)/,outline.tcl scan_replace.tcl pins.tcl floorplan.tcl clock_roots.tcl pdn.tcl tracks.tcl fastroute.tcl)
-PLACE_INPUTS = $(addprefix $(HOOKS)/,scan_stitch.tcl buffering.tcl supplies.tcl)
+PLACE_INPUTS = $(addprefix $(HOOKS)/,channels.tcl scan_stitch.tcl buffering.tcl supplies.tcl)
 CTS_INPUTS = $(addprefix $(HOOKS)/,cts.tcl post_cts.tcl)
 ROUTE_INPUTS = $(addprefix $(HOOKS)/,fastroute.tcl rails.tcl antennas.tcl)
 FINISH_INPUTS = $(ROOT)/flow/config.mk

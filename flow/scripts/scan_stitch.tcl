@@ -1,3 +1,6 @@
+# read-data cells first
+source [file join [file dirname [info script]] channels.tcl]
+
 # scan chains by location
 # chains stay in one clock domain: eight core chains of about equal length and one chain a lane, each from
 # its own scan_in port to its own scan_out port. a flop whose output feeds only the next flop of its domain
