@@ -62,3 +62,12 @@ WNS and TNS are core setup at the slow corner in ``func``: with placement parasi
      - 0
      - 3,008 (``M1.b``, ``M1.e``)
      - 52.97% utilization, wire 4.20 m
+   * - `second pass <second_pass.rst>`_, frozen RTL
+     - e67e6db
+     - clock tree; global routing stopped on congestion (GRT-0116)
+     - -0.664 after the tree (flow, 0.05 ns margin); -1.75 in a session of its own
+     - -61.9 (flow); -160.5
+     - met after the tree (357 hold buffers)
+     - none at the first route; congestion after its repair
+     - not run
+     - placed utilization 52.7%, 12,469 buffers before placement

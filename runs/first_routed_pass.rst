@@ -144,3 +144,6 @@ The clock trees at the slow corner:
 Power is at the typical corner from two netlist simulations (zero delay) of this run's ``6_final.v``: full load is ``+test=workload`` of the testbench (278,825 ns), and idle is 21,567 ns with ``rx_enable`` cleared and every clock running.
 The macro input hold misses were left by this run, whose global-route stage skipped its repair, setup and hold alike.
 The region densities show the placer's mix of branches across the regions (only 31.3 % of the gap's planned units sit in the gap), as at the first placement.
+
+``make -o finish views`` on the same database wrote the GDS, netlist, SPEF, both SDCs, the abstract LEF and a timing model for each corner, one session a corner, in about three minutes.
+Its sessions warned that the frozen constraints' ``released*`` flops match nothing in this older netlist, whose second reset stage is still named ``second_stage``.
