@@ -36,7 +36,9 @@ The read-data flops of that ring were placed above its upper macro (``u_ring2.rd
 A fence of each ring's cells (686 a ring) in its lane's channel, as the specification's floorplan places them, made global placement diverge (GPL-0307, the four regions' overflow held at 1.047 throughout) and was dropped.
 ``channels.tcl``, run right after global placement, instead moves every cell that an SRAM output drives directly (the 256 read-data flops) beside that output on the channel side of its macro, with the tie cell of its unused reset, before the scan chains are stitched and the placement is legalized.
 
-GRT_RESULT
+A global route of that placement (before the tree, with the flow's layer adjustments, 8 threads) ended without overflow after 11 extra iterations, with 6.89 m of wire.
+Its tenth iteration still reported 133 congested spots, all on the matched filters' ``look_data`` nets, which leave the channel's read-data flops for the band above the upper macro and were first routed across it.
+Whether the incremental route after the stage's repair now completes is untested.
 
 What this pass did not reach: detailed routing, antenna repair, GDS, the signoff run and the own scripts on a final database.
 The global-route repair's time (over an hour for a WNS that did not move) is a second problem for the next pass.
