@@ -41,3 +41,18 @@ The bench caught 15 of 30 and 12 of 20 mutants before its register checks after 
 The survivors change internal precision (correlator and rotator bits), the per-branch trim, which every case still decodes without, and acquisition margins.
 
 Coverage, run alone on the same sources (``signoff run --only coverage``), passed with 98.3% of lines and 96.9% of branches, and has been part of ``make test`` since.
+
+Frozen RTL
+----------
+
+The clean-clone rehearsal of ``.ci/run`` on commit 266dd78 (the frozen RTL of 52aa959, empty HOME, 19 min 38 s) ran ``signoff run --only lock,design,bench,coverage,mutants`` with 6 jobs beside the flow:
+
+.. code-block:: text
+
+   PASS  bench        19 of 19 items passed, 63 s
+   PASS  coverage     3 of 3 items passed, 69 s
+   OPEN  mutants      1 of 2 items passed, 817 s
+           fail all: 60 % (at least 85), 18 of 30 caught (3 others proved equivalent)
+   figures: bench_core_cycles_per_chip=12.5 bench_loop_latency_cycles=16 bench_rx_latency_ns=511.7
+
+The worst receive latency reads 511.7 ns, as in the whole run on 2753cde, against 582.0 ns on d7f512a. The bench changed in between (2753cde merged its overrun runs), and the cause of the difference was not traced. The RTL change for ``mac_cfg_ready`` leaves every cycle as it was.
