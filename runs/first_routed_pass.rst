@@ -72,6 +72,8 @@ Sign-off
 The run took 1 h 54 min on 6 jobs, most of it in the kit's DRC decks, whose extra rules run one deck a job.
 The ``record`` check found no committed figures, since no run has been recorded yet (``--record`` was not given on a build of an older commit).
 
+The lane clocks met setup at the slow corner in ``func`` (worst lane endpoint +3.336 ns), and 44 hold misses there lie in the lanes or start at their data inputs (worst -0.360 ns); these figures were read from the run's own ``timing/func/slow_1p08V_125C/sta.tsv``.
+
 Each failing class, its cause and the change made for the next run:
 
 .. list-table::

@@ -7,8 +7,8 @@ It reached the clock tree and then stopped in global routing, so this pass has n
 Synthesis and placement
 -----------------------
 
-The speed script gave 155,784 cells (2.61 mm2) before buffer removal, against 2.78 mm2 with the area script.
-The outline hook made a die of 2660.64 x 1772.82 um, and ``repair_design -pre_placement`` inserted 12,469 buffers in 8,378 nets before placement, where the flow's own fanout repair had built ``sg13g2_buf_1`` chains.
+The speed script gave 155,784 cells (2.61 mm2) before buffer removal, against 2.78 mm2 with the area script in the first placement (dee79bd).
+The outline hook made a die of 2660.64 x 1772.82 um with the core from (10.08, 11.34) to (2650.56, 1761.48) um, and ``repair_design -pre_placement`` inserted 12,469 buffers in 8,378 nets before placement, where the flow's own fanout repair had built ``sg13g2_buf_1`` chains.
 The placement SDC kept every crossing bound's endpoints (``check_exceptions.py``: 23 of 23), and placed utilization was 52.7%.
 
 Clock tree
