@@ -1,5 +1,6 @@
 # supply rails first
 source [file join [file dirname [info script]] rails.tcl]
+source [file join [file dirname [info script]] route_repair.tcl]
 
 # antenna diodes at the macros
 # the SRAM abstract carries no antenna values, so check_antennas can pass nets that cross a macro edge while
