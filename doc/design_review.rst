@@ -102,7 +102,7 @@ Bench runs are named by their plusarg, and flow runs by the report that shows th
      - serious
      - Each branch trims its own phase.
        It correlates its own weighted chips with the decided symbol and turns its own NCO toward it, beside the common correction (the specification, section Tracking).
-     - ``+test=drift`` (carrier steps of opposite sign on two branches after the header, equal gains)
+     - ``+test=drift`` (carrier steps of opposite sign after the header on two equal branches that carry most of the signal)
    * - S2
      - The requirements give the lane data 1.0 to 5.0 ns after each edge, so the edges are launch edges.
        I launched at the rising edge is valid from 5 ns and must be taken at the falling edge, but the plan captured I on the rising edge, where the pins still hold the previous Q.

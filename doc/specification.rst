@@ -576,16 +576,16 @@ Every frame run prints ``FIGURE loop_latency_cycles`` and ``FIGURE rx_latency_ns
      - 5.5 Mb/s frame at the lowest signal-to-noise ratio at which the four-codeword rule decodes every byte
      - the four legal codewords at 5.5 Mb/s
    * - ``+test=drift``
-     - 2 Mb/s frame whose branches 1 and 2 step their carriers by +1.5 and -1.5 kHz after the header, equal gains
-     - the per-branch phase trim
+     - 2 Mb/s frame at 12 dB whose branches 1 and 2 carry most of the signal and step their carriers by +3 and -3 kHz after the header, with antenna 0 too weak to be detected
+     - the per-branch phase trim, and a branch that never finishes its search is left out of the combining and the trailer
    * - ``+test=trim_cck``
-     - 11 Mb/s frame at 9 dB whose branches 1 to 3 step their carriers by -1.5, +3 and -1.5 kHz after the header
+     - 11 Mb/s frame at 12 dB whose branches 1 and 2 carry most of the signal and step their carriers by +3 and -3 kHz after the header
      - the per-branch phase trim on CCK symbols
    * - ``+test=slips``
      - 2 Mb/s frame with lanes 0 and 1 at +300 and -300 ppm, a stress far beyond the 25 ppm of the radios
      - early-late phase steps and read-pointer slips, counted in BRANCH0 to BRANCH3
 
-After every frame received whole, each run reads BRANCH0 to BRANCH3 and FREQ0 to FREQ3 and checks the deskew within 2.5 chips of the case's delay, at least the slips that the case's clock offsets force, and the frequency within 30 steps of the case's carrier offset.
+After every frame received whole, each run reads BRANCH and FREQ of every combined branch and checks the deskew within 2.5 chips of the case's delay, at least the slips that the case's clock offsets force, and the frequency within 30 steps of the case's carrier offset.
 The overrun run holds each branch in turn, and the rate and drift runs keep a register read outstanding through every frame, so answers meet header, payload and trailer bytes.
 
 The project's own scripts check what the sign-off command does not measure.

@@ -37,15 +37,15 @@ CASES = {
         gains=[0.3, 0.3, 0.3, 0.3], deskews=[0, 9, 21, 30],
         carriers=[40 * KHZ, -30 * KHZ, 80 * KHZ, -70 * KHZ], snr_db=3),
     "drift": dict(
-        seed=16, short=True, frames=[(RATE_2, 120)], gap=20 * US,
-        gains=[0.6, 0.6, 0.6, 0.6], deskews=[3, 20, 36, 11],
-        carriers=[50 * KHZ, -80 * KHZ, 100 * KHZ, -10 * KHZ], snr_db=10,
-        steps={1: 1.5 * KHZ, 2: -1.5 * KHZ}),
+        seed=31, short=True, frames=[(RATE_2, 120)], gap=20 * US, lead=40 * US,
+        gains=[0.06, 0.9, 0.9, 0.25], deskews=[3, 20, 36, 11],
+        carriers=[50 * KHZ, -80 * KHZ, 100 * KHZ, -10 * KHZ], snr_db=12,
+        steps={1: 3 * KHZ, 2: -3 * KHZ}, branches=0xE),
     "trim_cck": dict(
         seed=22, short=True, frames=[(RATE_11, 300)], gap=20 * US,
-        gains=[0.3, 0.6, 0.6, 0.6], deskews=[40, 6, 25, 0],
-        carriers=[85 * KHZ, -40 * KHZ, 15 * KHZ, -100 * KHZ], snr_db=9,
-        steps={1: -1.5 * KHZ, 2: 3 * KHZ, 3: -1.5 * KHZ}),
+        gains=[0.3, 0.9, 0.9, 0.3], deskews=[40, 6, 25, 0],
+        carriers=[85 * KHZ, -40 * KHZ, 15 * KHZ, -100 * KHZ], snr_db=12,
+        steps={1: 3 * KHZ, 2: -3 * KHZ}),
     "slips": dict(
         seed=18, short=True, frames=[(RATE_2, 110)], gap=20 * US,
         gains=[0.25, 0.25, 0.9, 0.8], deskews=[21, 0, 44, 8],
@@ -104,7 +104,7 @@ def build(name, case, root):
         psdu = bytes(rng.integers(0, 256, octets, dtype=np.uint8).tolist())
         chips, header_end = transmit(psdu, rate, case["short"])
         bursts.append((time, chips, header_end))
-        packets.append(frame_packet(psdu, rate, int(case["short"]), 0xF))
+        packets.append(frame_packet(psdu, rate, int(case["short"]), case.get("branches", 0xF)))
         time += len(chips) * CHIP_PERIOD + case["gap"]
     end = time - case["gap"] + (max(case["deskews"]) + 1) * CHIP_PERIOD + 30 * US
 

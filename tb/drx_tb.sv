@@ -1049,11 +1049,13 @@ module drx_tb;
       read_register(REGISTER_FRAME_RESULT);
       read_register(REGISTER_STATUS);
 
-      // branch state of a frame received whole, before the next frame can lock
+      // branch state of a frame received whole, before the next frame can lock, for its combined branches
       if (complete && resets == core_reset_count && trailers_read == trailers_seen && frame_drop[f] == 4'b0000 &&
           model_rx_on && branch_known) begin
         read_frame = f;
         for (int k = 0; k < LANES; k++) begin
+          if (!expect_mem[frame_offset[f] + frame_length[f] - 1][4 + k])
+            continue;
           cfg_read_expect(7'h08 + 7'(k), 16'h0000, 16'h0000, READ_BRANCH, 0, 0, 0, taken);
           cfg_read_expect(7'h0C + 7'(k), 16'h0000, 16'h0000, READ_FREQ, 0, 0, 0, taken);
         end
