@@ -14,6 +14,33 @@ foreach inst [$block getInsts] {
   }
 }
 
+# a buffer at each root gate's output
+# the gate (sg13g2_slgcp_1) drove the 860 um to the core tree's first buffer itself, with 0.9 ns of slew and 1.1 ns
+# of delay up to that buffer's output. with a sg13g2_buf_16 beside it the core insertion fell from 2.92 to 2.42 ns.
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_slgcp_* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set gclk [$inst findITerm GCLK]
+  set tree_net [$gclk getNet]
+  set name [string map {. _} [$inst getName]]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] clkbuf_root_$name]
+  set gate_net [odb::dbNet_create $block clknet_root_$name]
+  $gate_net setSigType CLOCK
+  $gclk disconnect
+  $gclk connect $gate_net
+  [$buffer findITerm A] connect $gate_net
+  [$buffer findITerm X] connect $tree_net
+  lassign [$inst getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+}
+
+# repeaters 500 um apart
+# at 200 um the core tree took 15 buffer levels of about 0.1 ns each, and 3.48 ns of insertion against 2.92 ns at 500.
+# 300, 400, 600 and 700 um gave 3.19, 3.08, 3.05 and 3.64 ns, the last two with more than 0.6 ns of skew.
+set ::env(CTS_BUF_DISTANCE) 500
+
 # macro clock pins off the tree builder
 # the tree builder would give the SRAMs a macro tree of their own with a different insertion delay.
 # their clock pins are taken off here and joined to the nearest leaf of the register tree after it is built.

@@ -66,6 +66,59 @@ foreach entry $::macro_clock_pins {
   $buffer setPlacementStatus PLACED
 }
 
+# clock nets over the fanout limit
+# the tree builder left the lane roots with 16 loads (and the ungated core root with 32 at 500 um repeater spacing).
+# their loads are split into groups of eight by position, each behind a buffer of its own, so every load of such a
+# net gains the same stage.
+set split 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set loads {}
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend loads [list $iterm $x $y]
+    } elseif {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {[llength $loads] <= 8 || $driver eq ""} {
+    continue
+  }
+  lassign [$driver getAvgXY] found driver_x driver_y
+  set groups [expr {([llength $loads] + 7) / 8}]
+  set loads [lsort -integer -index 1 $loads]
+  set size [expr {([llength $loads] + $groups - 1) / $groups}]
+  for {set group 0} {$group < $groups} {incr group} {
+    set members [lrange $loads [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+    set name [string map {. _} [$net getName]]_split$group
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] clkbuf_$name]
+    set group_net [odb::dbNet_create $block clknet_$name]
+    $group_net setSigType CLOCK
+    set sum_x 0
+    set sum_y 0
+    foreach member $members {
+      lassign $member iterm x y
+      $iterm disconnect
+      $iterm connect $group_net
+      incr sum_x $x
+      incr sum_y $y
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $group_net
+    # halfway between the driver and the group's centre
+    set x [expr {($driver_x + $sum_x / [llength $members]) / 2}]
+    set y [expr {($driver_y + $sum_y / [llength $members]) / 2}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+  }
+  incr split
+}
+utl::info FLW 951 "$split clock nets split to the fanout limit"
+
 # port budgets against the built tree, then repair
 set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
