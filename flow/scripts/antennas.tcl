@@ -1,6 +1,7 @@
 # supply rails first
 source [file join [file dirname [info script]] rails.tcl]
 source [file join [file dirname [info script]] route_repair.tcl]
+source [file join [file dirname [info script]] sram_inputs.tcl]
 
 # antenna diodes at the macros
 # the SRAM abstract carries no antenna values, so check_antennas can pass nets that cross a macro edge while

@@ -1,0 +1,66 @@
+# sram address pins
+# the SRAM Liberty sets max_transition on each address bus as a whole, and the timer here does not pass it to
+# the bus's pins, so repair left the write address nets with slews of 2 ns at the macros (0.595 ns allowed).
+# each address net that comes from afar gets a buffer of its own beside the macro pins it reaches.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set address_nets [dict create]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![$iterm isInputSignal] || ![string match *_ADDR* [[$iterm getMTerm] getName]]} {
+      continue
+    }
+    dict lappend address_nets [$net getName] $iterm
+  }
+}
+
+set buffered 0
+dict for {name pins} $address_nets {
+  set net [$block findNet $name]
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver eq "" || [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $pins {
+    lassign [$iterm getAvgXY] found x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set x [expr {$sum_x / [llength $pins]}]
+  set y [expr {$sum_y / [llength $pins]}]
+  lassign [$driver getAvgXY] found driver_x driver_y
+  if {abs($x - $driver_x) + abs($y - $driver_y) < 150 * $dbu} {
+    continue
+  }
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] sram_address_$buffered]
+  set pin_net [odb::dbNet_create $block sram_address_net_$buffered]
+  foreach iterm $pins {
+    $iterm disconnect
+    $iterm connect $pin_net
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $pin_net
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  incr buffered
+}
+utl::info FLW 961 "$buffered SRAM address nets buffered beside their macros"
+
+# test mode net
+# test_mode is constant in both modes' case analysis, so repair never sees its fanout (3.5 ns slews at sign-off).
+# it is repaired here with the case analysis lifted, and timing repair later sees the constant again.
+unset_case_analysis [get_ports test_mode]
+estimate_parasitics -placement
+repair_design_helper
+set_case_analysis 0 [get_ports test_mode]
