@@ -252,6 +252,8 @@ The bound is 20 core cycles from a symbol's last combined chip (registered at th
 
    * - Step
      - Core cycles (``CORRELATORS`` = 8)
+   * - correlator input register
+     - 1
    * - last chip into all 64 accumulators, ceil(64 / ``CORRELATORS``)
      - 8
    * - running 64-way maximum, eight results a cycle
@@ -265,9 +267,10 @@ The bound is 20 core cycles from a symbol's last combined chip (registered at th
    * - NCO phase update
      - 1
    * - total
-     - 16
+     - 17
 
 The NCO phase registers are written in the cycle after the broadcast register.
+Each CCK correlator registers the combined chip, its strobe and the chip index beside itself, because the broadcast to the bank and the 19-bit accumulation did not fit one core cycle together (the third and the clean-rebuild passes' worst setup paths, -1.54 ns and -1.45 ns).
 LOOP_LATENCY holds the worst count of a frame, and an assertion in the RTL checks the bound on every symbol.
 
 PLCP

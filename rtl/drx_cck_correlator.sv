@@ -23,6 +23,14 @@ module drx_cck_correlator #(
   localparam int COUNT = CODEWORDS_PER_CORRELATOR;
   localparam int STEP_WIDTH = $clog2(COUNT);
 
+  logic                    chip_valid_local;
+  logic signed [15:0]      chip_i_local;
+  logic signed [15:0]      chip_q_local;
+  logic                    cck_active_local;
+  logic [2:0]              cck_chip_index_local;
+  logic                    restart_local;
+  logic                    restart_any;
+
   logic [2:0]              hold_index;
   logic                    busy;
   logic [STEP_WIDTH-1:0]   step;
@@ -41,17 +49,43 @@ module drx_cck_correlator #(
   logic signed [18:0]      base_i;
   logic signed [18:0]      base_q;
 
+  // input stage
+  // each correlator takes the combined chip and the chip index into registers
+  // of its own, one cycle after the combiner, because the broadcast across the
+  // CCK bank and the accumulation did not fit one core cycle. a restart in
+  // either cycle clears the burst.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      chip_valid_local <= 1'b0;
+      cck_active_local <= 1'b0;
+      cck_chip_index_local <= '0;
+      restart_local <= 1'b0;
+    end else begin
+      chip_valid_local <= chip_valid && !restart;
+      cck_active_local <= cck_active;
+      cck_chip_index_local <= cck_chip_index;
+      restart_local <= restart;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    chip_i_local <= chip_i;
+    chip_q_local <= chip_q;
+  end
+
+  assign restart_any = restart || restart_local;
+
   // codeword at the ring head
   // the ring turns every cycle, so position follows the head and the
   // accumulators need no hold path. a burst starts at whatever codeword is at
   // the head when the chip arrives. both phases are formed ahead of
-  // chip_valid, which only picks one, to keep the adder path short.
-  assign update = cck_active && (chip_valid || busy);
+  // the chip strobe, which only picks one, to keep the adder path short.
+  assign update = cck_active_local && (chip_valid_local || busy);
   assign last_step = (step == STEP_WIDTH'(COUNT - 1));
   assign last_position = (position == STEP_WIDTH'(COUNT - 1));
-  assign chip_index = chip_valid ? cck_chip_index : hold_index;
+  assign chip_index = chip_valid_local ? cck_chip_index_local : hold_index;
   assign codeword = 6'(FIRST_CODEWORD) + 6'(position);
-  assign chip_phase = chip_valid ? codeword_phase(cck_chip_index, codeword) : codeword_phase(hold_index, codeword);
+  assign chip_phase = chip_valid_local ? codeword_phase(cck_chip_index_local, codeword) : codeword_phase(hold_index, codeword);
 
   // phase of codeword chip n in quarter turns, with p1 = 0
   function automatic logic [1:0] codeword_phase(input logic [2:0] n, input logic [5:0] index);
@@ -77,20 +111,20 @@ module drx_cck_correlator #(
     if (update)
       case (chip_phase)
         2'd0: begin
-          term_i = chip_i;
-          term_q = chip_q;
+          term_i = chip_i_local;
+          term_q = chip_q_local;
         end
         2'd1: begin
-          term_i = chip_q;
-          term_q = ~chip_i;
+          term_i = chip_q_local;
+          term_q = ~chip_i_local;
         end
         2'd2: begin
-          term_i = ~chip_i;
-          term_q = ~chip_q;
+          term_i = ~chip_i_local;
+          term_q = ~chip_q_local;
         end
         default: begin
-          term_i = ~chip_q;
-          term_q = chip_i;
+          term_i = ~chip_q_local;
+          term_q = chip_i_local;
         end
       endcase
   end
@@ -107,12 +141,12 @@ module drx_cck_correlator #(
       position <= '0;
     end else begin
       position <= last_position ? '0 : position + 1'b1;
-      if (restart) begin
+      if (restart_any) begin
         busy <= 1'b0;
         step <= '0;
       end else begin
-        if (chip_valid)
-          hold_index <= cck_chip_index;
+        if (chip_valid_local)
+          hold_index <= cck_chip_index_local;
         if (update) begin
           busy <= !last_step;
           step <= last_step ? '0 : step + 1'b1;
@@ -135,7 +169,7 @@ module drx_cck_correlator #(
       result_last <= 1'b0;
       result_codeword <= '0;
     end else begin
-      result_valid <= update && (chip_index == 3'd7) && !restart;
+      result_valid <= update && (chip_index == 3'd7) && !restart_any;
       result_first <= update && (step == '0);
       result_last <= update && last_step;
       result_codeword <= codeword;
@@ -149,8 +183,8 @@ module drx_cck_correlator #(
   assign result_delayed_i = ring_i[COUNT - 3];
   assign result_delayed_q = ring_q[COUNT - 3];
 
-  // the combined chip is read straight from the combiner register for the
-  // whole burst, so it must hold until the next chip_valid.
-  assert property (@(posedge clk) chip_valid || !busy || (chip_i == $past(chip_i)) && (chip_q == $past(chip_q)));
+  // the local chip register is read for the whole burst, so it must hold
+  // until the next chip strobe.
+  assert property (@(posedge clk) chip_valid_local || !busy || (chip_i_local == $past(chip_i_local)) && (chip_q_local == $past(chip_q_local)));
 
 endmodule
