@@ -90,7 +90,7 @@ early: place-stage
 
 .PHONY: signoff
 signoff: finish
-	cd $(ROOT) && signoff run signoff/drx.toml -j $(NUM_CORES) ; \
+	cd $(ROOT) && signoff run signoff/drx.toml -j $(NUM_CORES) --record ; \
 	status=$$?; $(MAKE) -k -C $(ROOT) own-checks || status=1; exit $$status
 
 # the project's own checks of what signoff does not measure, on the final database

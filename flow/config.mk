@@ -66,16 +66,18 @@ export POST_DETAIL_PLACE_TCL = $(DRX_HOOKS)/supplies.tcl
 # the kit's fanout limit of 8 binds clock nets too, so leaf clusters hold 8 sinks at most
 export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 50
-# repeaters 200 um apart: at 100 um the core trunk alone took 17 buffers of about 0.115 ns
-export CTS_BUF_DISTANCE = 200
+# repeaters 500 um apart: at 200 um the core tree took 15 levels of about 0.1 ns and 3.48 ns of insertion, against 2.92 ns at 500
+export CTS_BUF_DISTANCE = 500
 export PRE_CTS_TCL = $(DRX_HOOKS)/cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(DRX_HOOKS)/post_cts.tcl
 export SETUP_SLACK_MARGIN = 0.05
 # repair works at the slow corner, where an SRAM input allows 0.595 ns; the typical and fast views allow 0.8 and 0.64 times that
 export SLEW_MARGIN = 20
-export CAP_MARGIN = 10
-export HOLD_SLACK_MARGIN = 0.05
+# routed read-data nets came out up to 27% above the capacitance that repair saw before routing
+export CAP_MARGIN = 25
+# sign-off found fast-corner hold up to 0.18 ns below what the flow repaired to
+export HOLD_SLACK_MARGIN = 0.1
 
 # routing and finishing, with no decap among the fill cells
 export PRE_GLOBAL_ROUTE_TCL = $(DRX_HOOKS)/antennas.tcl

@@ -36,11 +36,6 @@ foreach inst [$block getInsts] {
   $buffer setPlacementStatus PLACED
 }
 
-# repeaters 500 um apart
-# at 200 um the core tree took 15 buffer levels of about 0.1 ns each, and 3.48 ns of insertion against 2.92 ns at 500.
-# 300, 400, 600 and 700 um gave 3.19, 3.08, 3.05 and 3.64 ns, the last two with more than 0.6 ns of skew.
-set ::env(CTS_BUF_DISTANCE) 500
-
 # macro clock pins off the tree builder
 # the tree builder would give the SRAMs a macro tree of their own with a different insertion delay.
 # their clock pins are taken off here and joined to the nearest leaf of the register tree after it is built.

@@ -1,7 +1,8 @@
-# sram address pins
+# sram address and enable pins
 # the SRAM Liberty sets max_transition on each address bus as a whole, and the timer here does not pass it to
 # the bus's pins, so repair left the write address nets with slews of 2 ns at the macros (0.595 ns allowed).
-# each address net that comes from afar gets a buffer of its own beside the macro pins it reaches.
+# the enables, shared by both macros of a ring, reached 0.72 ns after routing.
+# each such net that comes from afar gets a buffer of its own beside the macro pins it reaches.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set address_nets [dict create]
@@ -11,7 +12,7 @@ foreach inst [$block getInsts] {
   }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net eq "NULL" || ![$iterm isInputSignal] || ![string match *_ADDR* [[$iterm getMTerm] getName]]} {
+    if {$net eq "NULL" || ![$iterm isInputSignal] || ![regexp {_(ADDR|MEN|WEN|REN)} [[$iterm getMTerm] getName]]} {
       continue
     }
     dict lappend address_nets [$net getName] $iterm
@@ -55,7 +56,7 @@ dict for {name pins} $address_nets {
   $buffer setPlacementStatus PLACED
   incr buffered
 }
-utl::info FLW 961 "$buffered SRAM address nets buffered beside their macros"
+utl::info FLW 961 "$buffered SRAM address and enable nets buffered beside their macros"
 
 # test mode net
 # test_mode is constant in both modes' case analysis, so repair never sees its fanout (3.5 ns slews at sign-off).
