@@ -71,3 +71,30 @@ WNS and TNS are core setup at the slow corner in ``func``: with placement parasi
      - none at the first route; congestion after its repair
      - not run
      - placed utilization 52.7%, 12,469 buffers before placement
+   * - `third pass <third_pass.rst>`_, whole signoff
+     - 7a5361e
+     - GDS, ``signoff run``
+     - -1.540
+     - 176 endpoints
+     - -0.127 at the fast corner
+     - 0
+     - 0
+     - 56.30% utilization
+   * - `clean rebuild <clean_rebuild.rst>`_, ``make signoff`` from a fresh clone
+     - 896bdac
+     - GDS, ``signoff run`` (OPEN), own scripts
+     - -1.4495
+     - -59.07 (203 endpoints)
+     - -0.0147 at the fast corner (2 endpoints)
+     - 0
+     - 0
+     - 56.23% utilization, wire 5.45 m
+   * - `sixth pass <clean_rebuild.rst>`_, CCK input registers
+     - 50133cb
+     - GDS; signoff's first groups only
+     - -1.4367
+     - -31.88 (98 endpoints)
+     - met
+     - 0
+     - not read
+     - not read
