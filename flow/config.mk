@@ -74,7 +74,7 @@ export POST_CTS_TCL = $(DRX_HOOKS)/post_cts.tcl
 export SETUP_SLACK_MARGIN = 0.05
 # repair works at the slow corner, where an SRAM input allows 0.595 ns; the typical and fast views allow 0.8 and 0.64 times that
 export SLEW_MARGIN = 20
-# routed read-data nets came out up to 27% above the capacitance that repair saw before routing
+# routed read-data flop outputs reached 342.6 fF against 300 where repair aimed at 270 fF (estimate: the pre-route value was not read)
 export CAP_MARGIN = 25
 # sign-off found fast-corner hold up to 0.18 ns below what the flow repaired to
 export HOLD_SLACK_MARGIN = 0.1

@@ -65,7 +65,7 @@ Sixth pass
 
 Changes, each from a miss above:
 
-- Each CCK correlator registers the combined chip, its strobe, the chip index and ``cck_active`` beside itself, so the broadcast gets a cycle of its own. The loop latency grows to 17 cycles of the 20 allowed (bench 19 of 19, mutants unchanged at 19 of 30).
+- Each CCK correlator registers the combined chip, its strobe, the chip index and ``cck_active`` beside itself, so the broadcast gets a cycle of its own. ``signoff run --only design,bench`` and ``--only lock,coverage,mutants`` on that RTL (the working tree that became 810a381) gave bench 19 of 19 with a loop latency of 17 cycles of the 20 allowed and a receive latency of 518.9 ns, coverage passing and mutants unchanged at 19 of 30.
 - Hold margin 0.1 ns (was 0.05) and capacitance margin 25% (was 10%).
 - The SRAM enable nets get a buffer beside their macros, as the address nets do.
 - The tree's repeater distance of 500 um moved from the clock hook into the flow configuration.
@@ -84,3 +84,9 @@ The registers must be kept apart in synthesis (a keep attribute or distinct name
 The SRAM enable buffers did not lower the enable slews, which rose from 0.722 ns to 0.837 ns, and the cause is not yet read.
 
 Not run or not read for the sixth pass: the remaining signoff groups, the own scripts, and the flow's global-routing paths in detail.
+
+Continuous integration
+----------------------
+
+``.ci/run`` in a fresh clone with an empty HOME exited 0 on 896bdac in 541 s and on 50133cb in about 11 minutes (clone at 17:04:39, exit at 17:15:38).
+Both show mutants open on their pending row, and the placement gates and ``signoff run --early`` passing.

@@ -1,7 +1,7 @@
 # sram address and enable pins
 # the SRAM Liberty sets max_transition on each address bus as a whole, and the timer here does not pass it to
 # the bus's pins, so repair left the write address nets with slews of 2 ns at the macros (0.595 ns allowed).
-# the enables, shared by both macros of a ring, reached 0.72 ns after routing.
+# the enable pins reached 0.72 ns after routing.
 # each such net that comes from afar gets a buffer of its own beside the macro pins it reaches.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
