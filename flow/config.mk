@@ -38,7 +38,9 @@ export REMOVE_ABC_BUFFERS = 1
 # floorplan: the outline follows the synthesized area, so CORE_UTILIZATION is not set
 export PRE_FLOORPLAN_TCL = $(DRX_HOOKS)/outline.tcl
 export UTILIZATION_TARGET = 53
-export GROWTH_ALLOWANCE = 18
+# the clean rebuild's cells grew 28.5% from the synthesized area to routing, but the outline goal of
+# 5.01 mm2 holds the die to an allowance of 26%, so the flow must keep its growth under that
+export GROWTH_ALLOWANCE = 26
 export POST_FLOORPLAN_TCL = $(DRX_HOOKS)/scan_replace.tcl
 export IO_CONSTRAINTS = $(DRX_HOOKS)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(DRX_HOOKS)/floorplan.tcl

@@ -53,7 +53,9 @@ module drx_cck_correlator #(
   // each correlator takes the combined chip and the chip index into registers
   // of its own, one cycle after the combiner, because the broadcast across the
   // CCK bank and the accumulation did not fit one core cycle. a restart in
-  // either cycle clears the burst.
+  // either cycle clears the burst. the keep attribute stops synthesis from
+  // merging the eight correlators' equal copies back into one register.
+  (* keep *)
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       chip_valid_local <= 1'b0;
@@ -68,6 +70,7 @@ module drx_cck_correlator #(
     end
   end
 
+  (* keep *)
   always_ff @(posedge clk) begin
     chip_i_local <= chip_i;
     chip_q_local <= chip_q;

@@ -84,3 +84,9 @@ max = 20
 [[goal]]
 figure = "bench_max_rx_latency_ns"
 max = 2000
+
+# outline at RTL freeze: 2.60 mm2 of cells and macros in the routed frozen design at 53% utilization,
+# a 3:2 core of about 2714 x 1809 um with its margins
+[[goal]]
+figure = "die_area_um2"
+max = 5010000
