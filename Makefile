@@ -24,7 +24,7 @@ OPENROAD_RUN = $(OPENROAD) -exit -no_init -threads $(NUM_CORES)
 # stage inputs
 SYNTH_INPUTS = $(ROOT)/flow/config.mk $(ROOT)/constraints/func.sdc $(sort $(wildcard $(RTL_DIR)/*.sv))
 FLOORPLAN_INPUTS = $(addprefix $(HOOKS)/,outline.tcl scan_replace.tcl pins.tcl floorplan.tcl clock_roots.tcl pdn.tcl tracks.tcl fastroute.tcl)
-PLACE_INPUTS = $(addprefix $(HOOKS)/,channels.tcl scan_stitch.tcl buffering.tcl supplies.tcl)
+PLACE_INPUTS = $(addprefix $(HOOKS)/,channels.tcl ties.tcl scan_stitch.tcl buffering.tcl supplies.tcl)
 CTS_INPUTS = $(addprefix $(HOOKS)/,cts.tcl post_cts.tcl)
 ROUTE_INPUTS = $(addprefix $(HOOKS)/,fastroute.tcl rails.tcl route_repair.tcl sram_inputs.tcl antennas.tcl)
 FINISH_INPUTS = $(ROOT)/flow/config.mk
@@ -47,14 +47,35 @@ $(eval $(call stage,synth,,$(SYNTH_INPUTS),1_synth.odb,do-yosys-canonicalize do-
 $(eval $(call stage,floorplan,synth,$(FLOORPLAN_INPUTS),2_floorplan.odb,do-floorplan))
 $(eval $(call stage,place,floorplan,$(PLACE_INPUTS),3_place.odb,do-place))
 $(eval $(call stage,cts,place,$(CTS_INPUTS),4_cts.odb,do-cts))
-$(eval $(call stage,route,cts,$(ROUTE_INPUTS),5_route.odb,do-route))
-$(eval $(call stage,finish,route,$(FINISH_INPUTS),6_final.odb,do-finish do-gds))
+$(eval $(call stage,route,cts,$(ROUTE_INPUTS),5_3_fillcell.odb,do-route))
 
-.PHONY: synth floorplan place cts route finish
+# routed ECO: reads the routed database (5_3_fillcell.odb) and writes the one that finishing reads (5_route.odb)
+setting = $(shell sed -n 's/^export $(1) = //p' $(ROOT)/flow/config.mk)
+ECO_INPUTS = $(HOOKS)/eco.tcl $(HOOKS)/fastroute.tcl $(ROOT)/constraints/func.sdc
+.PHONY: eco-stage
+eco-stage: route-stage
+	@key=$$({ cat $(STAMPS)/route.key; echo $(NUM_CORES); sha256sum $(ECO_INPUTS) | cut -c1-64; } | sha256sum | cut -c1-64); \
+	if [ -f $(RESULTS)/5_route.odb ] && [ "$$key" = "$$(cat $(STAMPS)/eco.key 2>/dev/null)" ]; then \
+	  echo "eco: inputs unchanged, 5_route.odb kept"; \
+	else \
+	  rm -f $(STAMPS)/eco.key && \
+	  INPUT=$(RESULTS)/5_3_fillcell.odb OUTPUT=$(RESULTS)/5_route.odb HOOKS=$(HOOKS) REPORTS=$(BUILD)/reports \
+	    FUNC_SDC=$(ROOT)/constraints/func.sdc SCAN_EN_FREE=1 FLOW_HOME=$(FLOW_HOME) PDK_ROOT=$(PDK_ROOT) \
+	    SLEW_MARGIN=$(call setting,SLEW_MARGIN) CAP_MARGIN=$(call setting,CAP_MARGIN) \
+	    SETUP_SLACK_MARGIN=$(call setting,SETUP_SLACK_MARGIN) ECO_HOLD_MARGIN=$(call setting,ECO_HOLD_MARGIN) \
+	    FILL_CELLS="$(call setting,FILL_CELLS)" \
+	    $(OPENROAD_RUN) $(HOOKS)/eco.tcl > $(BUILD)/eco.log 2>&1 && \
+	  echo $$key > $(STAMPS)/eco.key; \
+	  status=$$?; grep -h "FLW-098" $(BUILD)/eco.log; exit $$status; \
+	fi
+$(eval $(call stage,finish,eco,$(FINISH_INPUTS),6_final.odb,do-finish do-gds))
+
+.PHONY: synth floorplan place cts route eco finish
 synth: synth-stage
 floorplan: floorplan-stage
 cts: cts-stage
 route: route-stage
+eco: eco-stage
 finish: finish-stage
 
 # placement, then the gate that continuous integration relies on

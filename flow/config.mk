@@ -55,8 +55,9 @@ export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 
 # placement
-# placement is driven by routability alone; timing is repaired by the resizer after it and after the tree
-export GPL_TIMING_DRIVEN = 0
+# timing-driven placement: on the seventh pass's netlist it took the placed setup from -2.50 to -0.62 ns,
+# the wirelength from 4.39 to 3.56 m and the cell area from 1.69 to 1.55 mm2 (runs/placement_bands.rst)
+export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY = 0.55
 export POST_GLOBAL_PLACE_TCL = $(DRX_HOOKS)/scan_stitch.tcl
@@ -85,3 +86,6 @@ export HOLD_SLACK_MARGIN = 0.1
 export PRE_GLOBAL_ROUTE_TCL = $(DRX_HOOKS)/antennas.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 export SKIP_REPORT_METRICS = 1
+
+# routed ECO, against extracted parasitics
+export ECO_HOLD_MARGIN = 0.05

@@ -2,8 +2,9 @@
 set check_name REGION
 source [file join [file dirname [file normalize [info script]]] corner_session.tcl]
 
-# A region may run lighter than planned, and only a fuller one crowds the routes through it.
+# each region's density within the margin of its plan, and most of its planned units inside it
 set margin_pct [limit REGION_MARGIN_PCT 3.0]
+set share_pct [limit REGION_SHARE_PCT 80.0 min]
 
 require_database
 read_db $::env(DATABASE)
@@ -43,6 +44,10 @@ set regions [list \
     {g_branch2.u_barker_mf g_branch3.u_barker_mf g_branch2.u_early_late g_branch3.u_early_late u_config u_rx_control} \
 ]
 
+# the lanes' write and read-data flops belong in their channels, inside the macro columns
+set columns [list [list [$core xMin] [$core yMin] $west_right $column_top] [list $east_left [$core yMin] [$core xMax] $column_top]]
+set channel_units {u_lane u_ring}
+
 proc inside {x y box} {
   lassign $box x0 y0 x1 y1
   return [expr {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1}]
@@ -51,6 +56,7 @@ proc inside {x y box} {
 puts [format "%-16s %14s %9s %9s %22s %s" region "size um" planned measured "planned units inside" result]
 set misses {}
 set worst_excess ""
+set worst_share ""
 foreach {name box planned prefixes} $regions {
   lassign $box x0 y0 x1 y1
   set area [expr {double($x1 - $x0) * ($y1 - $y0)}]
@@ -73,7 +79,13 @@ foreach {name box planned prefixes} $regions {
     foreach prefix $prefixes {
       if {[string match "${prefix}*" $instance_name]} {
         incr own_total
-        incr own_inside $here
+        set placed $here
+        if {$prefix in $channel_units} {
+          foreach column $columns {
+            set placed [expr {$placed || [inside $x $y $column]}]
+          }
+        }
+        incr own_inside $placed
         break
       }
     }
@@ -81,11 +93,14 @@ foreach {name box planned prefixes} $regions {
   set density [expr {100.0 * $cell_area / $area}]
   set share [expr {$own_total ? 100.0 * $own_inside / $own_total : 0.0}]
   set excess [expr {$density - $planned}]
-  if {$worst_excess eq "" || $excess > [lindex $worst_excess 1]} {
+  if {$worst_excess eq "" || abs($excess) > abs([lindex $worst_excess 1])} {
     set worst_excess [list $name $excess]
   }
+  if {$worst_share eq "" || $share < [lindex $worst_share 1]} {
+    set worst_share [list $name $share]
+  }
   set result pass
-  if {$own_total == 0 || $excess > $margin_pct} {
+  if {$own_total == 0 || abs($excess) > $margin_pct || $share < $share_pct} {
     set result fail
     lappend misses $name
   }
@@ -94,10 +109,11 @@ foreach {name box planned prefixes} $regions {
     $planned $density $share $result]
 }
 
-set figures [format "largest excess over the plan %+.1f points in %s (margin %.1f)" [lindex $worst_excess 1] [lindex $worst_excess 0] $margin_pct]
+set figures [format "largest density deviation %+.1f points in %s (margin %.1f), least share of planned units inside %.1f %% in %s (at least %.0f %%)" \
+  [lindex $worst_excess 1] [lindex $worst_excess 0] $margin_pct [lindex $worst_share 1] [lindex $worst_share 0] $share_pct]
 if {[llength $misses]} {
-  puts "REGION FAIL: [join $misses {, }] above plan; $figures"
+  puts "REGION FAIL: [join $misses {, }]; $figures"
   exit 1
 }
-puts "REGION PASS: no region more than $margin_pct points above its planned density; $figures"
+puts "REGION PASS: $figures"
 exit 0

@@ -24,7 +24,3 @@ foreach start [list {*}[all_clocks] {*}[get_ports *_rst_n]] {
   unset_path_exceptions -from $start
 }
 read_sdc $::env(FUNC_SDC)
-
-# fanout trees sized by gain
-# without this the fanout repair after placement builds large nets from chains of sg13g2_buf_1.
-repair_design -pre_placement -verbose

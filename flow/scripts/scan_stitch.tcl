@@ -1,5 +1,6 @@
-# read-data cells first
+# read-data cells, then shared ties
 source [file join [file dirname [info script]] channels.tcl]
+source [file join [file dirname [info script]] ties.tcl]
 
 # scan chains by location
 # chains stay in one clock domain: eight core chains of about equal length and one chain a lane, each from

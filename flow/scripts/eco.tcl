@@ -1,0 +1,115 @@
+# timing and electrical ECO on the routed database
+# the flow's last repair sees global-route estimates. this stage repairs against extracted parasitics, moves
+# only the new and resized cells, and reroutes only the nets whose pins changed.
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist
+define_corners slow fast
+read_liberty -corner slow $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty -corner slow ${sram}_slow_1p08V_125C.lib
+read_liberty -corner fast $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+read_liberty -corner fast ${sram}_fast_1p32V_m55C.lib
+read_db $::env(INPUT)
+source $platform/setRC.tcl
+source $::env(HOOKS)/fastroute.tcl
+set_routing_layers -signal Metal2-Metal5
+
+set ::clock_tree_built 1
+read_sdc $::env(FUNC_SDC)
+set_propagated_clock [all_clocks]
+set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+
+proc extracted {} {
+  extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+  set spef [file join $::env(TMPDIR) drx_eco_[pid].spef]
+  write_spef $spef
+  read_spef $spef
+  file delete $spef
+}
+
+proc summary {when} {
+  utl::info FLW 980 [format "%s: setup %.3f ns, hold %.3f ns, %d setup endpoints, slew %d, capacitance %d, fanout %d pins" \
+    $when [sta::worst_slack_cmd max] [sta::worst_slack_cmd min] [sta::endpoint_violation_count max] \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count]]
+}
+
+# placement and pins before
+# a net is rerouted when any of its pins is new, gone, moved or on a new master.
+proc net_pins {block} {
+  set pins [dict create]
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set entries {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend entries "[$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]"
+    }
+    dict set pins [$net getName] [lsort $entries]
+  }
+  return $pins
+}
+
+set block [ord::get_db_block]
+extracted
+summary before
+set before [net_pins $block]
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [list [[$inst getMaster] getName] [$inst getPlacementStatus]]
+}
+
+# repairs
+remove_fillers
+global_route -start_incremental
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -sequence "sizeup,swap,buffer"
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+
+# legal positions for new and resized cells only
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $masters $name] && [lindex [dict get $masters $name] 0] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+
+# reroute the touched nets
+set after [net_pins $block]
+set touched 0
+dict for {name entries} $after {
+  if {![dict exists $before $name] || [dict get $before $name] ne $entries} {
+    set net [$block findNet $name]
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    incr touched
+  }
+}
+utl::info FLW 981 "$touched nets to reroute"
+global_route -end_incremental
+detailed_route -output_drc $::env(REPORTS)/5_4_eco_drc.rpt -bottom_routing_layer Metal2 -top_routing_layer Metal5 \
+  -verbose 1
+if {[repair_antennas]} {
+  detailed_route -output_drc $::env(REPORTS)/5_4_eco_drc.rpt -bottom_routing_layer Metal2 -top_routing_layer Metal5 \
+    -verbose 1
+}
+check_antennas
+
+# fill and supplies
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+extracted
+summary after
+write_db $::env(OUTPUT)
