@@ -63,7 +63,8 @@ eco-stage: route-stage
 	    FUNC_SDC=$(ROOT)/constraints/func.sdc SCAN_EN_FREE=1 FLOW_HOME=$(FLOW_HOME) PDK_ROOT=$(PDK_ROOT) \
 	    SLEW_MARGIN=$(call setting,SLEW_MARGIN) CAP_MARGIN=$(call setting,CAP_MARGIN) \
 	    SETUP_SLACK_MARGIN=$(call setting,SETUP_SLACK_MARGIN) ECO_HOLD_MARGIN=$(call setting,ECO_HOLD_MARGIN) \
-	    FILL_CELLS="$(call setting,FILL_CELLS)" \
+	    FILL_CELLS="$(call setting,FILL_CELLS)" MIN_ROUTING_LAYER=$(call setting,MIN_ROUTING_LAYER) \
+	    MAX_ROUTING_LAYER=$(call setting,MAX_ROUTING_LAYER) \
 	    $(OPENROAD_RUN) $(HOOKS)/eco.tcl > $(BUILD)/eco.log 2>&1 && \
 	  echo $$key > $(STAMPS)/eco.key; \
 	  status=$$?; grep -h "FLW-098" $(BUILD)/eco.log; exit $$status; \

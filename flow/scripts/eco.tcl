@@ -11,7 +11,6 @@ read_liberty -corner fast ${sram}_fast_1p32V_m55C.lib
 read_db $::env(INPUT)
 source $platform/setRC.tcl
 source $::env(HOOKS)/fastroute.tcl
-set_routing_layers -signal Metal2-Metal5
 
 set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
@@ -26,10 +25,18 @@ proc extracted {} {
   file delete $spef
 }
 
+# fanout is left out of the count, since the timer counts antenna diodes as loads
 proc summary {when} {
-  utl::info FLW 980 [format "%s: setup %.3f ns, hold %.3f ns, %d setup endpoints, slew %d, capacitance %d, fanout %d pins" \
-    $when [sta::worst_slack_cmd max] [sta::worst_slack_cmd min] [sta::endpoint_violation_count max] \
-    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count]]
+  set report [file join $::env(REPORTS) eco_$when]
+  report_check_types -max_slew -max_capacitance -violators > $report.checks.txt
+  report_checks -path_delay max -group_path_count 5 -format end > $report.paths.txt
+  report_checks -path_delay min -group_path_count 5 -format end >> $report.paths.txt
+  set stream [open $report.checks.txt]
+  set violations [regexp -all {VIOLATED} [read $stream]]
+  close $stream
+  utl::info FLW 980 [format "%s: setup %.3f ns, hold %.3f ns, %d setup endpoints, %d slew and capacitance pins" \
+    $when [expr {[sta::worst_slack_cmd max] * 1e9}] [expr {[sta::worst_slack_cmd min] * 1e9}] \
+    [sta::endpoint_violation_count max] $violations]
 }
 
 # placement and pins before
@@ -97,10 +104,10 @@ dict for {name entries} $after {
 }
 utl::info FLW 981 "$touched nets to reroute"
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS)/5_4_eco_drc.rpt -bottom_routing_layer Metal2 -top_routing_layer Metal5 \
+detailed_route -output_drc $::env(REPORTS)/5_4_eco_drc.rpt \
   -verbose 1
 if {[repair_antennas]} {
-  detailed_route -output_drc $::env(REPORTS)/5_4_eco_drc.rpt -bottom_routing_layer Metal2 -top_routing_layer Metal5 \
+  detailed_route -output_drc $::env(REPORTS)/5_4_eco_drc.rpt \
     -verbose 1
 }
 check_antennas
