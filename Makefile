@@ -122,6 +122,10 @@ FINAL_NETLIST = $(RESULTS)/6_final.v
 FINAL_SPEF = $(RESULTS)/6_final.spef
 FINAL_PARASITICS = SPEF_SLOW=$(FINAL_SPEF) SPEF_FAST=$(FINAL_SPEF)
 
+.PHONY: formal
+formal:
+	$(ROOT)/formal/prove.sh $(BUILD)/formal
+
 .PHONY: own-checks gray-buses clock-trees fourstate scan-shift power-modes utilization macro-hold region-density-final
 own-checks: gray-buses clock-trees fourstate scan-shift power-modes utilization macro-hold region-density-final
 

@@ -90,7 +90,7 @@
     "plusargs": [
       "+test=workload",
       "+test=rates_long",
-      "+test=rates_short",
+      "+test=rates_short +append=align_score",
       "+test=ppm",
       "+test=core_reset",
       "+test=lane_reset",

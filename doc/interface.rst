@@ -180,6 +180,9 @@ P follows from LENGTH and the rate as in IEEE 802.11 clause 16 and 18: LENGTH / 
 A frame whose header fails its CRC, or whose SIGNAL is not 0x0A, 0x14, 0x37 or 0x6E, gives a packet of the tag, the four header bytes and the trailer, with no PSDU bytes.
 Its tag then has rate 0 and short as received.
 
+The trailer leaves at least 8 cycles after the byte before it in its packet, in complete, aborted and header-only packets alike.
+A status packet can hold that byte back by up to three cycles, and the trailer can then follow it after 5 cycles.
+
 Status packet
 ~~~~~~~~~~~~~
 

@@ -557,9 +557,9 @@ Every frame run prints ``FIGURE loop_latency_cycles`` and ``FIGURE rx_latency_ns
    * - ``+test=rates_long``
      - long preamble, frames at 1, 2, 5.5 and 11 Mb/s, deskews of 0 to 48 chips, carrier offsets up to 124 kHz
      - acquisition, deskew, frequency estimate, every rate
-   * - ``+test=rates_short``
-     - short preamble, frames at 2, 5.5 and 11 Mb/s, deskews of 0 and 48 chips
-     - the short preamble and its header at 2 Mb/s
+   * - ``+test=rates_short +append=align_score``
+     - short preamble, frames at 2, 5.5 and 11 Mb/s, deskews of 0 and 48 chips, then a frame in which one branch disagrees with the first at exactly 2 of 11 sync decisions
+     - the short preamble and its header at 2 Mb/s, the alignment score at its boundary
    * - ``+test=ppm``
      - lanes at +25, -25, +25 and -25 ppm, a long idle gap, then back-to-back frames
      - search pacing of idle lanes, slips, a strobe that follows the lanes

@@ -7,6 +7,7 @@ module drx_tb;
   localparam int EXPECT_DEPTH = 1 << 15;
   localparam int PARAM_DEPTH = 512;
   localparam int MAX_FRAMES = 200;
+  localparam int MAX_PARTS = 2;
   localparam int PRINT_LIMIT = 200;
 
   localparam real INPUT_DELAY_NS = 1.0;
@@ -21,6 +22,9 @@ module drx_tb;
   localparam int PAYLOAD_SPACING_CYCLES = 92;
   // an abort has to end the packet well inside one frame byte time (96 cycles)
   localparam int ABORT_CYCLES = 16;
+  // trailer after the byte before it, and after a byte that a status packet held back by up to three cycles
+  localparam int TRAILER_SPACING_CYCLES = 8;
+  localparam int TRAILER_SPACING_HELD_CYCLES = 5;
   localparam int READY_TIMEOUT_CYCLES = 4096;
   localparam int LOOP_LATENCY_LIMIT = 20;
   // in quarter chips, and in FREQ steps of 168 Hz (5 kHz)
@@ -130,6 +134,11 @@ module drx_tb;
   string test_name;
   string case_name;
   string case_path;
+  string appended_name;
+  string part_path [MAX_PARTS];
+  int part_count;
+  int part_first_sample [MAX_PARTS][LANES];
+  int part_samples [MAX_PARTS][LANES];
   real period_ns;
   real core_half_ns;
   bit case_ready = 0;
@@ -154,6 +163,8 @@ module drx_tb;
   int frame_offset [MAX_FRAMES];
   int frame_length [MAX_FRAMES];
   int frame_rate [MAX_FRAMES];
+  int frame_antenna [MAX_FRAMES];
+  int frame_sample [MAX_FRAMES];
   real frame_start_ns [MAX_FRAMES];
   real frame_end_ns [MAX_FRAMES];
   int frame_state [MAX_FRAMES];
@@ -201,6 +212,9 @@ module drx_tb;
   int bytes_after_abort;
   int next_frame;
   longint frame_bytes_seen;
+  longint previous_byte_cycle;
+  bit previous_byte_held;
+  bit run_has_status;
   bit status_open;
   int status_position;
   logic [7:0] status_bytes [4];
@@ -269,22 +283,21 @@ module drx_tb;
     return 1;
   endfunction
 
-  task automatic load_case();
+  // one part's params, expected stream and branch words, after the parts before it
+  task automatic load_part(input int part);
     string path;
+    string folder;
     int line;
+    int first_line;
+    int first_frame;
+    int lines;
+    int frames;
     int frame;
-    int antenna;
-    int sample;
-    real nominal_ps;
+    folder = part_path[part];
     for (int i = 0; i < PARAM_DEPTH; i++)
       params[i] = 32'hBAD0_BAD0;
-    for (int i = 0; i < EXPECT_DEPTH; i++)
-      expect_mem[i] = 12'h800;
-    frame_count = 0;
-    expect_lines = 0;
-    branch_known = 0;
 
-    path = {case_path, "/params.mem"};
+    path = {folder, "/params.mem"};
     if (!file_exists(path)) begin
       fail($sformatf("stimulus file %s is missing", path));
       return;
@@ -293,79 +306,115 @@ module drx_tb;
     for (int i = 0; i < 10; i++)
       if (params[i] === 32'hBAD0_BAD0)
         fail($sformatf("%s holds fewer than 10 words", path));
-    expect_lines = params[0];
-    frame_count = params[1];
-    if (frame_count < 1 || frame_count > MAX_FRAMES || 11 + 2 * frame_count > PARAM_DEPTH) begin
-      fail($sformatf("%s gives %0d frames", path, frame_count));
-      frame_count = 0;
+    lines = params[0];
+    frames = params[1];
+    first_line = expect_lines;
+    first_frame = frame_count;
+    if (frames < 1 || first_frame + frames > MAX_FRAMES || 11 + 2 * frames > PARAM_DEPTH) begin
+      fail($sformatf("%s gives %0d frames", path, frames));
       return;
     end
-    if (params[11 + 2 * (frame_count - 1)] === 32'hBAD0_BAD0)
+    if (params[11 + 2 * (frames - 1)] === 32'hBAD0_BAD0)
       fail($sformatf("%s ends before the last frame's words", path));
 
-    // lane clocks
-    nominal_ps = period_ns * 1000.0 * 3.125;
+    // a later part continues every lane where the first part ends, which keeps the lanes in step only
+    // when the first part's lanes are of one length and both parts run each lane at the same clock offset
     for (int k = 0; k < LANES; k++) begin
-      lane_samples[k] = params[2 + k];
-      lane_ppb[k] = $signed(params[6 + k]);
-      lane_period_ns[k] = $floor(nominal_ps / (1.0 + lane_ppb[k] * 1.0e-9)) / 1000.0;
-      lane_high_ns[k] = lane_period_ns[k] / 2.0;
-      lane_start_ns[k] = lane_phase_ns[k];
-      lane_stop_ns[k] = lane_start_ns[k] + lane_samples[k] * lane_period_ns[k];
-      if (lane_samples[k] < 1 || lane_samples[k] > LANE_DEPTH)
-        fail($sformatf("lane %0d has %0d samples, the bench holds 1 to %0d", k, lane_samples[k], LANE_DEPTH));
-      if (!file_exists($sformatf("%s/lane%0d.mem", case_path, k)))
-        fail($sformatf("stimulus file %s/lane%0d.mem is missing", case_path, k));
-      $display("lane %0d: %0d samples, %0d ppb, period %0.3f ns, first edge at %0.3f ns",
-               k, lane_samples[k], lane_ppb[k], lane_period_ns[k], lane_start_ns[k]);
+      part_first_sample[part][k] = lane_samples[k];
+      part_samples[part][k] = params[2 + k];
+      if (part == 0)
+        lane_ppb[k] = $signed(params[6 + k]);
+      else if ($signed(params[6 + k]) != lane_ppb[k])
+        fail($sformatf("%s runs lane %0d at %0d ppb, the case before it at %0d", path, k, $signed(params[6 + k]),
+                       lane_ppb[k]));
+      if (part > 0 && part_samples[0][k] != part_samples[0][0])
+        fail($sformatf("case %s has lanes of different lengths, so no case can follow it", part_path[0]));
+      lane_samples[k] += part_samples[part][k];
+      if (!file_exists($sformatf("%s/lane%0d.mem", folder, k)))
+        fail($sformatf("stimulus file %s/lane%0d.mem is missing", folder, k));
     end
 
     // expected byte stream
-    path = {case_path, "/expect.mem"};
+    path = {folder, "/expect.mem"};
     if (!file_exists(path)) begin
       fail($sformatf("stimulus file %s is missing", path));
-      frame_count = 0;
       return;
     end
-    if (expect_lines < 6 || expect_lines > EXPECT_DEPTH) begin
-      fail($sformatf("%s: %0d expected bytes is out of range", path, expect_lines));
-      frame_count = 0;
+    if (lines < 6 || first_line + lines > EXPECT_DEPTH) begin
+      fail($sformatf("%s: %0d expected bytes is out of range", path, lines));
       return;
     end
-    $readmemh(path, expect_mem, 0, expect_lines - 1);
-    if (expect_mem[expect_lines - 1][11])
-      fail($sformatf("%s holds fewer than %0d lines", path, expect_lines));
+    $readmemh(path, expect_mem, first_line, first_line + lines - 1);
+    if (expect_mem[first_line + lines - 1][11])
+      fail($sformatf("%s holds fewer than %0d lines", path, lines));
+    expect_lines = first_line + lines;
 
     // frame packets
-    frame = 0;
-    line = 0;
-    while (line < expect_lines && frame < frame_count) begin
+    frame = first_frame;
+    line = first_line;
+    while (line < expect_lines && frame < first_frame + frames) begin
       if (!expect_mem[line][8]) begin
-        fail($sformatf("expect.mem line %0d should open a packet", line));
+        fail($sformatf("%s line %0d should open a packet", path, line - first_line));
         break;
       end
       frame_offset[frame] = line;
       while (line < expect_lines && !expect_mem[line][9])
         line++;
       frame_length[frame] = line - frame_offset[frame] + 1;
+      frame_antenna[frame] = params[10 + 2 * (frame - first_frame)];
+      frame_sample[frame] = params[11 + 2 * (frame - first_frame)];
+      if (frame_antenna[frame] >= 0 && frame_antenna[frame] < LANES)
+        frame_sample[frame] += part_first_sample[part][frame_antenna[frame]];
       line++;
       frame++;
     end
-    if (frame != frame_count || line != expect_lines)
-      fail($sformatf("expect.mem holds %0d packets in %0d lines, params give %0d frames in %0d lines",
-                     frame, line, frame_count, expect_lines));
+    if (frame != first_frame + frames || line != expect_lines)
+      fail($sformatf("%s holds %0d packets in %0d lines, params give %0d frames in %0d lines",
+                     path, frame - first_frame, line - first_line, frames, lines));
     frame_count = frame;
 
     // branch expectations follow the frame words
-    if (params[10 + 2 * frame_count] !== BRANCH_MARK || 11 + 2 * frame_count + 4 * frame_count > PARAM_DEPTH) begin
-      fail($sformatf("%s/params.mem holds no branch expectations after its frame words", case_path));
+    if (params[10 + 2 * frames] !== BRANCH_MARK || 11 + 2 * frames + 4 * frames > PARAM_DEPTH) begin
+      fail($sformatf("%s/params.mem holds no branch expectations after its frame words", folder));
+      branch_known = 0;
     end else begin
-      branch_known = 1;
-      for (int f = 0; f < frame_count; f++)
+      for (int f = 0; f < frames; f++)
         for (int k = 0; k < LANES; k++)
-          frame_branch[f][k] = params[11 + 2 * frame_count + 4 * f + k];
-      if (params[10 + 6 * frame_count] === 32'hBAD0_BAD0)
-        fail($sformatf("%s/params.mem ends before the last frame's branch words", case_path));
+          frame_branch[first_frame + f][k] = params[11 + 2 * frames + 4 * f + k];
+      if (params[10 + 6 * frames] === 32'hBAD0_BAD0)
+        fail($sformatf("%s/params.mem ends before the last frame's branch words", folder));
+    end
+  endtask
+
+  task automatic load_case();
+    int antenna;
+    int sample;
+    real nominal_ps;
+    for (int i = 0; i < EXPECT_DEPTH; i++)
+      expect_mem[i] = 12'h800;
+    frame_count = 0;
+    expect_lines = 0;
+    branch_known = 1;
+    for (int k = 0; k < LANES; k++)
+      lane_samples[k] = 0;
+    for (int part = 0; part < part_count; part++)
+      load_part(part);
+    if (frame_count == 0) begin
+      branch_known = 0;
+      return;
+    end
+
+    // lane clocks
+    nominal_ps = period_ns * 1000.0 * 3.125;
+    for (int k = 0; k < LANES; k++) begin
+      lane_period_ns[k] = $floor(nominal_ps / (1.0 + lane_ppb[k] * 1.0e-9)) / 1000.0;
+      lane_high_ns[k] = lane_period_ns[k] / 2.0;
+      lane_start_ns[k] = lane_phase_ns[k];
+      lane_stop_ns[k] = lane_start_ns[k] + lane_samples[k] * lane_period_ns[k];
+      if (lane_samples[k] < 1 || lane_samples[k] > LANE_DEPTH)
+        fail($sformatf("lane %0d has %0d samples, the bench holds 1 to %0d", k, lane_samples[k], LANE_DEPTH));
+      $display("lane %0d: %0d samples, %0d ppb, period %0.3f ns, first edge at %0.3f ns",
+               k, lane_samples[k], lane_ppb[k], lane_period_ns[k], lane_start_ns[k]);
     end
 
     for (int f = 0; f < frame_count; f++) begin
@@ -378,8 +427,8 @@ module drx_tb;
       frame_rate[f] = tag[1:0];
       short_preamble = tag[2];
       length_us = {expect_mem[frame_offset[f] + 4][7:0], expect_mem[frame_offset[f] + 3][7:0]};
-      antenna = params[10 + 2 * f];
-      sample = params[11 + 2 * f];
+      antenna = frame_antenna[f];
+      sample = frame_sample[f];
       if (antenna < 0 || antenna >= LANES || sample < 0 || sample >= lane_samples[antenna & 3]) begin
         fail($sformatf("frame %0d ends on antenna %0d sample %0d, outside the lane files", f, antenna, sample));
         antenna = 0;
@@ -435,10 +484,18 @@ module drx_tb;
       wait (case_ready);
       for (int i = 0; i < LANE_DEPTH; i++)
         samples[i] = 17'h10000;
-      if (lane_samples[k] > 0 && lane_samples[k] <= LANE_DEPTH && file_exists($sformatf("%s/lane%0d.mem", case_path, k))) begin
-        $readmemh($sformatf("%s/lane%0d.mem", case_path, k), samples, 0, lane_samples[k] - 1);
-        if (samples[lane_samples[k] - 1][16])
-          fail($sformatf("lane%0d.mem holds fewer than %0d samples", k, lane_samples[k]));
+      for (int part = 0; part < part_count; part++) begin
+        string path;
+        int first;
+        int last;
+        path = $sformatf("%s/lane%0d.mem", part_path[part], k);
+        first = part_first_sample[part][k];
+        last = first + part_samples[part][k] - 1;
+        if (part_samples[part][k] > 0 && last < LANE_DEPTH && file_exists(path)) begin
+          $readmemh(path, samples, first, last);
+          if (samples[last][16])
+            fail($sformatf("%s holds fewer than %0d samples", path, part_samples[part][k]));
+        end
       end
       lanes_loaded++;
 
@@ -634,6 +691,8 @@ module drx_tb;
     frame_head = $sformatf("%02h", tag);
     frame_abort_due = 0;
     frame_index = -1;
+    previous_byte_cycle = cycle;
+    previous_byte_held = run_has_status;
 
     // a frame whose packet can no longer start is left pending and reported as not received
     while (next_frame < frame_count && $realtime > frame_end_ns[next_frame] + RX_LATENCY_LIMIT_NS)
@@ -732,9 +791,12 @@ module drx_tb;
       end
     end
     if (last) begin
+      check_trailer_spacing();
       frame_finish(data);
       return;
     end
+    previous_byte_cycle = cycle;
+    previous_byte_held = run_has_status;
     if (f >= 0) begin
       if (frame_position >= length - 1)
         frame_mismatch($sformatf("byte %0d (0x%02h) past the expected trailer position", frame_position, data));
@@ -743,6 +805,17 @@ module drx_tb;
                                  expect_mem[frame_offset[f] + frame_position][7:0]));
     end
     frame_position++;
+  endfunction
+
+  // a frame byte can wait behind a status packet only in an unbroken run of bytes that holds that packet
+  function automatic void check_trailer_spacing();
+    int limit;
+    string held;
+    limit = previous_byte_held ? TRAILER_SPACING_HELD_CYCLES : TRAILER_SPACING_CYCLES;
+    held = previous_byte_held ? ", that byte ran behind a status packet" : "";
+    if (cycle - previous_byte_cycle < limit)
+      fail($sformatf("frame %0d: trailer %0d cycles after the byte before it, at least %0d expected%s", frame_index,
+                     cycle - previous_byte_cycle, limit, held));
   endfunction
 
   function automatic void answer_start();
@@ -854,6 +927,7 @@ module drx_tb;
     end
 
     if (!mac_rx_valid) begin
+      run_has_status = 0;
       if (mac_rx_first || mac_rx_last)
         fail("mac_rx_first or mac_rx_last is high without mac_rx_valid");
       if (status_open) begin
@@ -864,6 +938,7 @@ module drx_tb;
     end
 
     if (status_open) begin
+      run_has_status = 1;
       if (mac_rx_first)
         fail("packet started inside a status packet");
       status_bytes[status_position] = mac_rx_data;
@@ -880,6 +955,7 @@ module drx_tb;
         if (mac_rx_last)
           fail("status packet tag marked last");
         status_bytes[0] = mac_rx_data;
+        run_has_status = 1;
         answer_start();
       end else if (mac_rx_data[7:3] == 5'b01000) begin
         if (mac_rx_last)
@@ -1550,6 +1626,9 @@ module drx_tb;
     status_open = 0;
     next_frame = 0;
     frame_bytes_seen = 0;
+    previous_byte_cycle = 0;
+    previous_byte_held = 0;
+    run_has_status = 0;
     answers_completed = 0;
     last_answer_end_cycle = 0;
     trailers_seen = 0;
@@ -1592,7 +1671,15 @@ module drx_tb;
       default: case_name = test_name;
     endcase
     case_path = {"tests/cases/", case_name};
-    $display("test=%s case %s core period %0.4f ns", test_name, case_name, period_ns);
+    part_path[0] = case_path;
+    part_count = 1;
+    if ($value$plusargs("append=%s", appended_name)) begin
+      part_path[1] = {"tests/cases/", appended_name};
+      part_count = 2;
+      $display("test=%s case %s, then case %s, core period %0.4f ns", test_name, case_name, appended_name, period_ns);
+    end else begin
+      $display("test=%s case %s core period %0.4f ns", test_name, case_name, period_ns);
+    end
 
     load_case();
     end_ns = 0.0;
