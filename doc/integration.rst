@@ -2,57 +2,76 @@ Draba-DRX integration
 =====================
 
 Draba-DRX is delivered as one hard block, ``drx``, in IHP SG13G2.
-It is a rectangle of about 3:2 with its long side south, 2617.92 x 1746.36 um in the first placement, and the LEF gives the final size.
-Signals are routed on Metal1 to Metal5, the supply pins are on TopMetal1, and TopMetal2 is left to the chip.
+It is a rectangle of about 3:2 with its long side south, and the LEF gives the exact size.
+Signals are routed on Metal2 to Metal5 and the signal pins are on Metal4.
+The supply pins are on TopMetal1, and TopMetal2 is left to the chip.
 The eight ``RM_IHPSG13_2P_256x32_c2_bm_bist`` macros stand in two columns along the west and east edges.
-Their BIST ports are tied inactive inside the block, so the chip has no test access to the memories.
+
+Figures marked (73a2f20) were measured on the routed database of commit 73a2f20, with the flow's one SPEF at every corner.
+That database has a die of 2735.04 x 1821.96 um.
 
 Pins
 ----
 
+Every signal pin is a Metal4 rectangle of 0.3 x 1.0 um on the die edge, 4.8 um from its neighbours.
 The radios' pins face the south edge and the MAC's the north edge.
 The east and west edges carry no pins, because the macro columns are flush with them.
-The LEF gives the exact positions.
+The table gives the pin centres from the die's west edge (73a2f20), and the LEF gives every pin.
 
 .. list-table::
    :header-rows: 1
 
    * - Edge
-     - Position
-     - Ports
+     - x (um)
+     - Ports, west to east
    * - south
-     - between the macro columns, in antenna order from the west (lane 0 nearest the west column)
-     - ``antN_clk``, ``antN_data[7:0]``, ``antN_rst_n``, ``antN_scan_in``, ``antN_scan_out`` for N = 0 to 3
+     - 850.08 to 902.88
+     - ``ant0_rst_n``, ``ant0_scan_in``, ``ant0_data[0:3]``, ``ant0_clk``, ``ant0_data[4:7]``, ``ant0_scan_out``
+   * - south
+     - 1177.44 to 1230.24
+     - the same for lane 1
+   * - south
+     - 1504.80 to 1557.60
+     - the same for lane 2
+   * - south
+     - 1832.16 to 1884.96
+     - the same for lane 3
    * - north
-     - west of centre
-     - ``mac_rx_data[7:0]``, ``mac_rx_valid``, ``mac_rx_first``, ``mac_rx_last``
+     - 1117.44 to 1165.44
+     - ``mac_rx_data[0:7]``, ``mac_rx_valid``, ``mac_rx_first``, ``mac_rx_last``
    * - north
-     - centre
-     - ``core_clk``, ``core_rst_n``
+     - 1362.72 to 1367.52
+     - ``core_rst_n``, ``core_clk``
    * - north
-     - east of centre
-     - ``mac_cfg_data[7:0]``, ``mac_cfg_valid``, ``mac_cfg_ready``
+     - 1567.68 to 1610.88
+     - ``mac_cfg_data[0:7]``, ``mac_cfg_valid``, ``mac_cfg_ready``
    * - north
-     - east end
-     - ``scan_en``, ``test_mode``, ``core_scan_in[7:0]``, ``core_scan_out[7:0]``
+     - 2618.40 to 2700.00
+     - ``scan_en``, ``test_mode``, ``core_scan_in[0:7]``, ``core_scan_out[0:7]``
 
 The lane groups keep the antenna order of the pad ring, so the chip's lane routes need not cross.
+Each lane group is centred in its quarter of the gap between the macro columns, with its clock in the middle.
 
 Supplies
 --------
 
 The block has one supply, VDD, and one ground, VSS.
-Its supply pins are vertical TopMetal1 straps that carry VDD and VSS in turn.
+Its supply pins are the vertical TopMetal1 straps of its grid, 2.2 um wide and running the height of the core.
+There are 36 pairs at a pitch of 75.6 um, with VSS at x = 22.58 um and VDD 6.2 um east of it in the first pair (73a2f20).
 Inside the block, horizontal Metal5 straps cross every macro and connect to the macros' Metal4 supply pins, and Metal1 rails feed the standard cells.
 The macros' VDD! and VDDARRAY! are both on VDD.
 
-The chip's TopMetal2 straps are assumed at a pitch of 150 um across the block, and the block is fed only where they cross its TopMetal1 straps.
-The block's static IR drop is analysed with these feeds and is at most 3 % of the supply on each rail.
-A wider TopMetal2 pitch, or fewer connections to the TopMetal1 straps, voids that analysis.
-The drop of the chip's grid down to the TopMetal1 straps adds to the block's, so it must stay within the chip's own share.
+The chip's TopMetal2 grid connects to the TopMetal1 straps wherever the two cross.
+The specification assumes chip straps at a pitch of 150 um, and limits the static IR drop to 3 % of the supply on each rail, from the chip's supply pads to the cells.
+The sign-off IR check of the block feeds each net over the whole length of its TopMetal1 straps, so its figure is the drop inside the block alone.
+The block's share of the 3 % is to be filled from the final run's sign-off, since no recorded run has kept that figure yet.
+The chip's grid, its vias to the TopMetal1 straps and the pads take the rest.
 
-Clocks and resets
------------------
+At full load the block takes 176.3 mW at the typical corner, 169.6 mW in the standard cells and 6.6 mW in the macros, or about 147 mA from 1.20 V (73a2f20, activity of the testbench's ``+test=workload`` run on the netlist).
+With receive off and every clock running, the standard cells take 3.2 mW, 1.9 % of their full-load power.
+
+Clocks
+------
 
 .. list-table::
    :header-rows: 1
@@ -69,19 +88,105 @@ Clocks and resets
      - 44 MHz (22.7273 ns), both edges used
      - 25 MHz (40 ns)
      - forwarded by each radio with its data, asynchronous to core and to each other
-   * - ``core_rst_n``, ``ant0_rst_n`` to ``ant3_rst_n``
-     - active low, asserted asynchronously
-     - held high
-     - one for each clock domain
-
-The radios keep their clocks running while the chip transmits, and the block then holds its receive chain off at its own root gates.
 
 The block's timing allows a setup uncertainty of 0.22 ns on ``core_clk`` and 0.6 ns on the lane clocks, and a hold uncertainty of 0.05 ns.
 Jitter of the clocks at the pins must fit within these.
+Each clock enters a root clock gate placed within 50 um of its pin, and the block's own trees distribute it.
+At the slow corner the core tree's insertion delay is 1.58 to 2.15 ns and each lane tree's 0.91 to 1.15 ns, derates included (73a2f20, from its slow timing model).
 
-A reset is released inside the block two edges of its own clock after the port rises, so a lane whose clock is stopped stays in reset.
-In scan shift ``scan_en`` and ``test_mode`` are high and every reset port is held high, so shifting never resets a domain.
-In functional operation ``scan_en`` and ``test_mode`` are held low.
+The radios keep their clocks running while the chip transmits, and the block then holds its receive chain off at its own root gates.
+
+Resets
+------
+
+Each of the five clock domains has its own active-low reset port (``core_rst_n``, ``ant0_rst_n`` to ``ant3_rst_n``).
+A reset is asserted asynchronously and takes effect at once in its domain.
+It is released through the domain's reset synchronizer on the second rising edge of the domain's own clock after the port rises.
+The clock must therefore run for a release, and a lane whose radio clock is stopped stays in reset.
+The paths from the reset ports to their synchronizers are bounded at 5.0 ns and have no hold check, so the ports need no timing relation to any clock.
+
+No order between the domains is required.
+At power-up the chip holds every reset low until the clocks run, and then releases them in any order.
+``mac_cfg_ready`` rises on the second rising edge of ``core_clk`` after ``core_rst_n`` is released, and the MAC may then write CONTROL to set ``rx_enable``.
+A lane that is released later joins the next search on its own.
+
+Each reset may also be asserted alone, at any time and in mid-traffic.
+What the MAC sees then is given in the Draba-DRX interface document, section Resets.
+No port takes a transfer while the logic behind it is in reset.
+
+Modes and scan
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - Resets
+     - Clocks
+   * - ``func``
+     - 0
+     - 0
+     - as above
+     - as above
+   * - ``shift``
+     - 1
+     - 1
+     - held high
+     - 25 MHz on every clock port
+
+In test mode every root gate is open, every reset synchronizer passes its port straight through and both ports of every macro are disabled.
+The resets are held high during shift, so shifting never resets a domain.
+Every flop is a scan flop, and each chain stays in one clock domain.
+The chains below were traced through the routed netlist (73a2f20), 12 chains of 12,251 flops in all.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Flops
+   * - ``core_scan_in[i]`` to ``core_scan_out[i]``, i = 0 to 7
+     - ``core_clk``
+     - 1,478 each, except 1,479 on chain 4 and 1,477 on chains 5 and 7
+   * - ``antN_scan_in`` to ``antN_scan_out``, N = 0 to 3
+     - ``antN_clk``
+     - 107 each
+
+Each lane chain starts with the lane's falling-edge capture flops, so ``antN_scan_in`` is sampled on the falling edge of ``antN_clk``.
+Every other scan input is sampled, and every scan output launched, on the rising edge of its clock.
+
+Memory test pins
+----------------
+
+The macros' test ports are tied inside the block, so the chip has no test access to the memories.
+Tie cells in the block drive the pins below on every macro (73a2f20).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro pins
+     - Tied to
+     - Pins a macro
+   * - ``A_BIST_*`` and ``B_BIST_*`` (enables, addresses, data and masks)
+     - 0
+     - 154
+   * - ``A_BM``, ``B_BM`` (bit masks)
+     - 1
+     - 64
+   * - ``B_DIN`` (port B writes nothing)
+     - 0
+     - 32
+   * - ``A_REN``, ``B_WEN``
+     - 0
+     - 2
+   * - ``A_DLY``, ``B_DLY``
+     - 1
+     - 2
+
+That is 66 pins tied high and 188 tied low on each macro, 2,032 in all.
+The memory enables, addresses and write data stay driven by logic, which disables both ports in test mode.
 
 Port timing
 -----------
@@ -115,18 +220,55 @@ The block is timed against the delays below in functional mode.
 The lane data is timed against ``antN_clk`` at the block's pin, as the interface document's waveform shows (section Lane capture).
 The delays on ``core_clk`` count from the mean arrival of the core clock at the block's port registers, not from the ``core_clk`` pin.
 The chip must therefore add the block's core insertion delay when it times the MAC's side.
-The target for that delay is at most 2.7 ns, and the Liberty views give the measured value.
 
 Every input is timed with an ``sg13g2_buf_4`` driver and every output with a load of 20 fF.
 The chip must drive the inputs at least as strongly and load the outputs no more.
-The reset ports are asynchronous, and the paths from them to their synchronizers are bounded at 5.0 ns with no hold check.
 
-Reset of one domain
--------------------
+Timing exceptions
+-----------------
 
-Each of the five resets may be asserted alone, at any time and in mid-traffic.
-What the MAC sees then is given in the Draba-DRX interface document, section Resets.
-No port takes a transfer while the logic behind it is in reset.
+Both modes' constraints carry the exceptions below, and the cell and net delays are derated by 5 % early and late.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Exception
+     - Paths
+     - Reason
+   * - maximum delay of 5.0 ns without clock latency, no hold check
+     - ``core`` to the first stage of every lane synchronizer (receive enable, caught-up level, read pointer)
+     - the clocks are asynchronous, so only the delay into the synchronizer matters
+   * - maximum delay of 5.0 ns without clock latency, no hold check
+     - ``antN`` to the first stage of every core synchronizer of ring N (write pointer, lane reset state, overrun flag)
+     - as above
+   * - maximum delay of 5.0 ns from the pin, no hold check (``func``)
+     - each reset port to both stages of its reset synchronizer
+     - the reset is asserted asynchronously and released through the synchronizer
+   * - case analysis ``test_mode`` = 0 and ``scan_en`` = 0 (``func``)
+     - the root gates' test enables, the reset bypass, the macro disables and the scan paths
+     - the test controls are constant in functional operation
+   * - case analysis ``test_mode`` = 1, ``scan_en`` = 1 and every reset = 1 (``shift``)
+     - every functional path into a flop, and every reset path
+     - only the chains are timed in shift, with the resets held inactive
+
+The eight Gray pointer buses are also checked apart, each at most 5.0 ns with its nine bits within 1.5 ns of each other.
+The worst bus is the write pointer of lane 3, with 1.098 ns and a spread of 0.787 ns at the slow corner and 0.455 ns and 0.323 ns at the fast corner (73a2f20).
+These figures are estimates, because both corners read the flow's one nominal extraction.
+
+Timing model
+------------
+
+The Liberty model of each corner gives the block's port timing in functional mode.
+It holds the setup and hold of every data and scan input against its clock, the clock-to-output delay of every output, a recovery check of each reset port at its synchronizer, and the insertion delay of each clock tree.
+It does not cover:
+
+- the paths inside the block, the crossings and the Gray bus spread, which are closed and checked inside the block,
+- scan shift, whose timing is given by the ``shift`` constraints with the netlist and SPEF,
+- ``scan_en`` and ``test_mode``, which are constant in functional mode and have no arc,
+- a hold or removal check on the reset ports, since their assertion is asynchronous,
+- the driving cells of the constraints, which are left out so that no clock arc counts the driver of its own port.
+
+These contents were read from a slow model of 73a2f20.
 
 Hand-off views
 --------------
@@ -141,11 +283,11 @@ Hand-off views
    * - LEF
      - outline, signal pins, TopMetal1 supply pins and routing obstructions
    * - Liberty
-     - timing model at each corner: slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C)
+     - timing model of the ports in functional mode at the slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C) corners
    * - netlist
-     - Verilog netlist of the routed block
+     - Verilog netlist of the routed block, without fill cells
    * - SPEF
-     - parasitics extracted from the routed block
+     - parasitics extracted from the routed block, one file a corner
    * - SDC
      - constraints of the two modes, ``func`` and ``shift``
 

@@ -1,4 +1,4 @@
-# standard-cell power at full load and idle, run in openroad with DATABASE, FULL_SAIF and IDLE_SAIF set (scripts/power_modes.sh does),
+# power at full load and idle, standard cells and macros apart, run in openroad with DATABASE, FULL_SAIF and IDLE_SAIF set (scripts/power_modes.sh does),
 # POWER_IDLE_PCT to tighten
 set check_name POWER
 source [file join [file dirname [file normalize [info script]]] corner_session.tcl]
@@ -22,24 +22,40 @@ dict for {name value} $defaults {
 # A session reads one activity file only, so that no pin keeps an activity from the other mode.
 if {![info exists ::env(POWER_MODE)]} {
   set results [dict create]
+  set parasitics [dict create]
   foreach mode {full idle} {
     lassign [run_session POWER_MODE $mode power] status lines
-    if {$status || [llength $lines] == 0} {
+    foreach words $lines {
+      if {[lindex $words 0] eq "figures" && [llength $words] == 6 && [lindex $words 1] eq $mode
+          && [llength [lsearch -all -not -regexp [lrange $words 2 end] {^[0-9]+(\.[0-9]+)?$}]] == 0} {
+        dict set results $mode [lrange $words 2 end]
+      } elseif {[lindex $words 0] eq "parasitics" && [lindex $words 1] eq $mode} {
+        dict set parasitics $mode [lrange $words 2 end]
+      } else {
+        puts "POWER FAIL: unparsed result line from the $mode session: power $words"
+        exit 1
+      }
+    }
+    if {$status || ![dict exists $results $mode] || ![dict exists $parasitics $mode]} {
       puts "POWER FAIL: the $mode mode gave no result"
       exit 1
     }
-    dict set results $mode [lrange [lindex $lines end] 1 end]
   }
   unset ::env(POWER_MODE)
 
   puts ""
-  puts "standard-cell power at the typical corner (1.20 V, 25 C), macros left out"
-  puts [format "%-10s %9s %9s %9s %s" mode total_mw clock_mw annotated activity]
+  puts "power at the typical corner (1.20 V, 25 C), standard cells and macros apart, in mW"
+  puts [format "%-10s %9s %9s %9s %10s  %s" mode cells clock macros annotated activity]
   foreach mode {full idle} {
-    lassign [dict get $results $mode] total clock annotated
+    lassign [dict get $results $mode] cells clock macros annotated
     set label [expr {$mode eq "full" ? "full load" : "idle"}]
     set source $::env([string toupper $mode]_SOURCE)
-    puts [format "%-10s %9.3f %9.3f %8.1f%% %s (%s)" $label $total $clock $annotated $source $::env([string toupper $mode]_SAIF)]
+    puts [format "%-10s %9.3f %9.3f %9.3f %9.1f%%  %s (%s)" $label $cells $clock $macros $annotated $source \
+      $::env([string toupper $mode]_SAIF)]
+  }
+  puts "cells: every standard cell, clock trees included; clock: the trees and root gates alone; annotated: pins with activity"
+  foreach mode {full idle} {
+    puts "parasitics of $mode: [join [dict get $parasitics $mode]]"
   }
   set full [lindex [dict get $results full] 0]
   set idle [lindex [dict get $results idle] 0]
@@ -48,7 +64,8 @@ if {![info exists ::env(POWER_MODE)]} {
     exit 1
   }
   set ratio [expr {100.0 * $idle / $full}]
-  set figures [format "idle %.3f mW is %.1f %% of full load %.3f mW (limit %.1f %%)" $idle $ratio $full $idle_limit_pct]
+  set figures [format "idle %.3f mW is %.1f %% of full load %.3f mW in the standard cells (limit %.1f %%)" \
+    $idle $ratio $full $idle_limit_pct]
   if {$ratio > $idle_limit_pct} {
     puts "POWER FAIL: $figures"
     exit 1
@@ -146,5 +163,6 @@ set clock [lindex $groups 15]
 set macro [lindex $groups 19]
 set pad [lindex $groups 23]
 set cells_mw [expr {($total - $macro - $pad) * 1e3}]
-puts [format "power %s %.4f %.4f %.1f" $mode $cells_mw [expr {$clock * 1e3}] $annotated_pct]
+puts "power parasitics $mode $parasitics"
+puts [format "power figures %s %.4f %.4f %.4f %.1f" $mode $cells_mw [expr {$clock * 1e3}] [expr {$macro * 1e3}] $annotated_pct]
 exit 0
