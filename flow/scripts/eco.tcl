@@ -90,11 +90,14 @@ foreach inst $locked {
 check_placement
 
 # reroute the touched nets
+# the router cannot read back its own off-grid jogs at the macro and block pins (DRT-1010), so every
+# net on a macro pin or a block pin is routed again too.
 set after [net_pins $block]
 set touched 0
 dict for {name entries} $after {
-  if {![dict exists $before $name] || [dict get $before $name] ne $entries} {
-    set net [$block findNet $name]
+  set net [$block findNet $name]
+  if {![dict exists $before $name] || [dict get $before $name] ne $entries
+      || [string match "*RM_IHPSG13_2P_256x32_c2_bm_bist*" $entries] || [llength [$net getBTerms]] > 0} {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
