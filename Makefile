@@ -111,28 +111,28 @@ early: place-stage
 	cd $(ROOT) && signoff run signoff/drx.toml -j $(NUM_CORES) --early $(RESULTS)/3_place.odb
 
 .PHONY: signoff
-signoff: finish
+signoff: finish views
 	cd $(ROOT) && signoff run signoff/drx.toml -j $(NUM_CORES) --record ; \
 	status=$$?; $(MAKE) -k -C $(ROOT) own-checks || status=1; exit $$status
 
 # the project's own checks of what signoff does not measure, on the final database
-# the flow's one SPEF serves both corners
+# each corner with its own extraction (make parasitics)
 FINAL_DATABASE = $(RESULTS)/6_final.odb
 FINAL_NETLIST = $(RESULTS)/6_final.v
 FINAL_SPEF = $(RESULTS)/6_final.spef
-FINAL_PARASITICS = SPEF_SLOW=$(FINAL_SPEF) SPEF_FAST=$(FINAL_SPEF)
+FINAL_PARASITICS = SPEF_SLOW=$(BUILD)/parasitics/slow.spef SPEF_FAST=$(BUILD)/parasitics/fast.spef
 
 .PHONY: formal
 formal:
 	$(ROOT)/formal/prove.sh $(BUILD)/formal
 
 .PHONY: own-checks gray-buses clock-trees fourstate scan-shift power-modes utilization macro-hold region-density-final
-own-checks: gray-buses clock-trees fourstate scan-shift power-modes utilization macro-hold region-density-final
+own-checks: gray-buses clock-trees fourstate scan-shift power-modes utilization macro-hold region-density-final views-readback
 
-gray-buses: finish
+gray-buses: parasitics
 	DATABASE=$(FINAL_DATABASE) $(FINAL_PARASITICS) $(OPENROAD_RUN) $(ROOT)/scripts/gray_buses.tcl
 
-clock-trees: finish
+clock-trees: parasitics
 	DATABASE=$(FINAL_DATABASE) $(FINAL_PARASITICS) $(OPENROAD_RUN) $(ROOT)/scripts/clock_trees.tcl
 
 fourstate: finish
@@ -147,25 +147,42 @@ power-modes: finish
 utilization: finish
 	DATABASE=$(FINAL_DATABASE) $(OPENROAD_RUN) $(ROOT)/scripts/utilization.tcl
 
-macro-hold: finish
+macro-hold: parasitics
 	DATABASE=$(FINAL_DATABASE) $(FINAL_PARASITICS) $(OPENROAD_RUN) $(ROOT)/scripts/macro_hold.tcl
 
 region-density-final: finish
 	DATABASE=$(FINAL_DATABASE) $(OPENROAD_RUN) $(ROOT)/scripts/region_density.tcl
 
-# hand-off views, one session a corner
-.PHONY: views
-views: finish
+# parasitics of the final database at each corner, one session a corner
+# the stage may rewrite the database, so a second make judges the files once it has run
+PARASITICS = $(BUILD)/parasitics
+.PHONY: parasitics
+parasitics: finish
+	$(MAKE) -C $(ROOT) --no-print-directory $(PARASITICS)/slow.spef $(PARASITICS)/typ.spef $(PARASITICS)/fast.spef
+
+$(PARASITICS)/%.spef: $(RESULTS)/6_final.odb $(HOOKS)/extract.tcl
+	@mkdir -p $(PARASITICS)
+	DATABASE=$(RESULTS)/6_final.odb CORNER=$* SPEF=$@.partial $(OPENROAD_RUN) $(HOOKS)/extract.tcl
+	mv $@.partial $@
+
+# hand-off views: constraints of both modes, then the timing model of each corner in a session of its own
+.PHONY: views views-readback
+views: parasitics
 	@mkdir -p $(VIEWS)
-	for corner in slow fast; do \
-	  RESULTS=$(RESULTS) CORNER=$$corner OUT=$(VIEWS) FUNC_SDC=$(ROOT)/constraints/func.sdc \
-	    $(OPENROAD_RUN) $(HOOKS)/views.tcl || exit 1; \
+	for mode in func shift; do \
+	  DATABASE=$(RESULTS)/6_final.odb PARASITICS=$(PARASITICS) MODE_SDC=$(ROOT)/constraints/$$mode.sdc \
+	    OUTPUT=$(VIEWS)/drx_$$mode.sdc $(OPENROAD_RUN) $(ROOT)/scripts/standalone_sdc.tcl || exit 1; \
 	done
+	for corner in slow typ fast; do \
+	  DATABASE=$(RESULTS)/6_final.odb CORNER=$$corner SPEF=$(PARASITICS)/$$corner.spef MODE_SDC=$(VIEWS)/drx_func.sdc \
+	    LIBERTY=$(VIEWS)/drx_$$corner.lib $(OPENROAD_RUN) $(HOOKS)/views.tcl || exit 1; \
+	  cp $(PARASITICS)/$$corner.spef $(VIEWS)/drx_$$corner.spef; \
+	done
+	DATABASE=$(RESULTS)/6_final.odb LEF=$(VIEWS)/drx.lef NETLIST=$(VIEWS)/drx.v $(OPENROAD_RUN) $(HOOKS)/views.tcl
 	cp $(RESULTS)/6_final.gds $(VIEWS)/drx.gds
-	cp $(RESULTS)/6_final.v $(VIEWS)/drx.v
-	cp $(RESULTS)/6_final.spef $(VIEWS)/drx.spef
-	cp $(ROOT)/constraints/func.sdc $(VIEWS)/drx_func.sdc
-	cp $(ROOT)/constraints/shift.sdc $(VIEWS)/drx_shift.sdc
+
+views-readback: views
+	OPENROAD=$(OPENROAD) $(ROOT)/scripts/views_readback.sh $(VIEWS) $(BUILD)/views_readback
 
 # continuous integration: sign-off groups on the sources, and the flow through placement and its checks
 # the two halves run side by side, 6 signoff jobs beside the flow's 8 threads
