@@ -17,12 +17,18 @@ read_sdc $::env(FUNC_SDC)
 set_propagated_clock [all_clocks]
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
-proc extracted {} {
-  extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
-  set spef [file join $::env(TMPDIR) drx_eco_[pid].spef]
-  write_spef $spef
-  read_spef $spef
-  file delete $spef
+# extraction runs in sessions of its own, because extract_parasitics drops the router's patches from the
+# database that it reads, which the rerouting and the written database would then lack
+proc extracted {database} {
+  foreach corner {slow fast} {
+    set spef [file join $::env(TMPDIR) drx_eco_[pid]_$corner.spef]
+    set ::env(DATABASE) $database
+    set ::env(CORNER) $corner
+    set ::env(SPEF) $spef
+    exec [info nameofexecutable] -exit -no_init -threads 4 $::env(HOOKS)/extract.tcl >@ stdout 2>@ stderr
+    read_spef -corner $corner $spef
+    file delete $spef
+  }
 }
 
 # fanout is left out of the count, since the timer counts antenna diodes as loads
@@ -58,7 +64,7 @@ proc net_pins {block} {
 }
 
 set block [ord::get_db_block]
-extracted
+extracted $::env(INPUT)
 summary before
 set before [net_pins $block]
 set masters [dict create]
@@ -120,6 +126,6 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 
-extracted
-summary after
 write_db $::env(OUTPUT)
+extracted $::env(OUTPUT)
+summary after
