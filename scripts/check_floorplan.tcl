@@ -21,7 +21,7 @@ foreach line [split [read $config] \n] {
   }
 }
 close $config
-foreach {name expected} {UTILIZATION_TARGET 53 MAX_ROUTING_LAYER Metal5 GPL_TIMING_DRIVEN 0} {
+foreach {name expected} {UTILIZATION_TARGET 53 MAX_ROUTING_LAYER Metal5 GPL_TIMING_DRIVEN 1} {
   if {![dict exists $settings $name] || [dict get $settings $name] ne $expected} {
     fail "setting $name is not $expected"
   }
