@@ -98,3 +98,48 @@ WNS and TNS are core setup at the slow corner in ``func``: with placement parasi
      - 0
      - not read
      - not read
+   * - `placement bands <placement_bands.rst>`_, regions and start positions
+     - 73a2f20
+     - detailed placement (4 threads)
+     - -24.28 with the bands enforced, against -2.50 without
+     - 2,488 endpoints
+     - not run
+     - not run
+     - not run
+     - wirelength 10.69 m against 4.39 m
+   * - `placement bands <placement_bands.rst>`_, timing-driven placement
+     - 73a2f20
+     - detailed placement (4 threads)
+     - -0.62
+     - -35.4 (175 endpoints)
+     - not run
+     - not run
+     - not run
+     - 1.547 mm2 of cells against 1.688, wirelength 3.56 m
+   * - `seventh pass <eighth_pass.rst>`_, correlator registers kept
+     - 73a2f20
+     - detailed routing (stopped there)
+     - -0.026 (nominal extraction)
+     - 2 endpoints
+     - +0.031
+     - 0
+     - not run
+     - die 2735.04 x 1821.96 um
+   * - `eighth pass <eighth_pass.rst>`_, no ECO, whole signoff
+     - flow 7e34f52, finish and signoff ed79da1
+     - GDS, ``signoff run`` (OPEN)
+     - -0.2638
+     - -5.197 (56 endpoints)
+     - met
+     - 0
+     - 0
+     - 50.73% utilization
+   * - `eighth pass <eighth_pass.rst>`_, routed ECO
+     - flow 7e34f52, ECO ed79da1
+     - ECO stage, GDS, ``make signoff``
+     - -0.236 (ECO's extraction)
+     - 20 endpoints
+     - +0.042
+     - 0
+     - 0 after the ECO's routing
+     - 3 capacitance pins by the ECO's extraction

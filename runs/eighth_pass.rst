@@ -1,0 +1,59 @@
+Seventh and eighth passes, routed ECO
+=====================================
+
+The sixth pass missed setup by 1.44 ns because synthesis had merged the CCK correlators' eight input registers into one.
+These passes keep them apart, enlarge the outline to the goal of the locked limits, place by timing, share tie cells, and add a routed ECO stage.
+Every pass ran with 8 threads unless stated.
+
+Seventh pass (commit 73a2f20)
+-----------------------------
+
+A ``keep`` attribute on the correlators' two input register blocks kept all eight copies (264 flops of ``*_local`` in ``1_2_yosys.v``, 33 a correlator).
+The outline hook, with a growth allowance of 26%, made a die of 2735.04 x 1821.96 um (4.983 mm2, goal 5.01 mm2):
+
+.. code-block:: text
+
+   [INFO FLW-0902] cells 1444838 um2 as scan flops, macros 770133 um2, planned 2590628 um2
+   [INFO FLW-0903] die 0 0 2735.04 1821.96, core 10.08 11.34 2724.96 1810.62
+
+The flow's repair ended at -0.268 ns after the tree (against -0.573 ns in the clean rebuild) and -0.377 ns at global route.
+Detailed routing took 2,519 s and the post-route antenna repair another full routing pass of about 50 minutes.
+The run was stopped after routing. Its routed database, extracted with the kit's rules at nominal RC in the first ECO attempt below, read setup -0.026 ns (2 endpoints), hold +0.031 ns, two slew misses (2.57 ns against 2.51 at the inputs of one ``o21ai``) and three read-data flop outputs at 310 fF.
+Its global placement is the baseline of the placement record (runs/placement_bands.rst).
+
+Eighth pass (flow of commit 7e34f52)
+------------------------------------
+
+Timing-driven global placement and shared tie cells (4,154 removed) were added.
+The flow read -0.016 ns after the tree and -0.462 ns at global route (its own estimate, 729 endpoints), with no overflow and 6.21 m of global wire.
+Detailed routing took 2,335 s.
+
+The routed database without an ECO was finished and signed off on its own (commit ed79da1, finish with 4 threads, ``signoff run -j 6``) as the fallback of this pass:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check, no ECO
+     - Result
+   * - setup, ``func``, slow
+     - -0.2638 ns, worst from ``u_reset_sync.released`` to ``u_max_search``
+   * - hold, every mode and corner
+     - met
+   * - slew
+     - no miss at slow, typical or fast
+   * - capacitance, slow
+     - read-data flop outputs up to 380.4 fF against 300 (``u_ring2.rd_data[62]``)
+
+ECO stage
+---------
+
+The stage reads the routed database, extracts it at slow (maximum RC) and fast (minimum RC) in sessions of its own, repairs slew, capacitance, setup and hold, legalizes only new and resized cells, and reroutes the nets whose pins changed.
+Its view of the routed database equalled signoff's: setup -0.264 ns before the ECO, where signoff read -0.2638 ns.
+
+Three attempts failed before it ran through:
+
+- With the extraction in the ECO's own session, the router read the database back with off-grid jogs at the macro and block pins, ``[ERROR DRT-1010] Unsupported non-orthogonal wire begin=(50.155, 148.18) end=(49.44, 148.68), layer Metal2 on net net42``, and stopped.
+  The nets on macro pins and then on block pins were rerouted whole, which moved the error from the macro pins to the block pins.
+- After that, the ECO's routing began with 595,375 violations (219,000 of them minimum area on Metal2 and 241,000 shorts on Metal3) and a total wire length of 4.44 m against 6.21 m.
+  extract_parasitics drops the router's patches from the database that it reads, which also explains the jogs above.
+  The extraction now runs in a session of its own on the database file, and the ECO's routing began with 2,336 violations and ended with none.
