@@ -57,3 +57,40 @@ Three attempts failed before it ran through:
 - After that, the ECO's routing began with 595,375 violations (219,000 of them minimum area on Metal2 and 241,000 shorts on Metal3) and a total wire length of 4.44 m against 6.21 m.
   extract_parasitics drops the router's patches from the database that it reads, which also explains the jogs above.
   The extraction now runs in a session of its own on the database file, and the ECO's routing began with 2,336 violations and ended with none.
+
+After the ECO
+-------------
+
+.. code-block:: text
+
+   [INFO FLW-0980] before: setup -0.264 ns, hold 0.003 ns, 56 setup endpoints, 17 slew and capacitance pins
+   [INFO FLW-0981] 1397 nets to reroute
+   [INFO FLW-0980] after: setup -0.236 ns, hold 0.042 ns, 20 setup endpoints, 3 slew and capacitance pins
+
+The ECO's routing ended with no violation, and ``make signoff`` then read (commit ed79da1, 8 threads):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Before the ECO
+     - After the ECO
+   * - setup, ``func``, slow
+     - -0.2638 ns, 56 endpoints, 5.197 ns in all
+     - -0.23559 ns, 20 endpoints, 1.538 ns in all
+   * - worst path
+     - ``u_reset_sync.released`` into ``u_max_search``
+     - ``u_combiner.state[3]`` to ``u_combiner.chip_i[14]``
+   * - hold
+     - met
+     - met
+   * - capacitance, slow
+     - 17 pins, up to 380.4 fF
+     - 3 pins of ring 2's read-data flops, up to 309.8 fF
+   * - clock slew at typical
+     - 172.47 ps on 1 pin
+     - 167.59 ps on 1 pin (``u_ring0.rd_data[15]``)
+
+The hand-off views were built from this database (``make views``) and read back clean, with setup -0.236 ns at slow in the stand-alone SDC.
+
+What was not finished: the ECO's setup repair used sizing, pin swaps and buffering only and stopped at -0.236 ns; three read-data outputs stay just over 300 fF because its repair did not buffer them; the whole ``make signoff`` of the eighth pass reused the stages from synthesis to routing of commit 7e34f52, whose inputs hash equal, so no clean-checkout rebuild of the last commit was run.
