@@ -94,3 +94,18 @@ The ECO's routing ended with no violation, and ``make signoff`` then read (commi
 The hand-off views were built from this database (``make views``) and read back clean, with setup -0.236 ns at slow in the stand-alone SDC.
 
 What was not finished: the ECO's setup repair used sizing, pin swaps and buffering only and stopped at -0.236 ns; three read-data outputs stay just over 300 fF because its repair did not buffer them; the whole ``make signoff`` of the eighth pass reused the stages from synthesis to routing of commit 7e34f52, whose inputs hash equal, so no clean-checkout rebuild of the last commit was run.
+
+Own scripts
+-----------
+
+On the eighth pass's database without the ECO, ``scripts/utilization.tcl`` read 93,475 standard cells of 1,708,185 um2 beside 770,133 um2 of macros in a core of 4,884,829 um2, 50.73% (limit 53%), and ``scripts/region_density.tcl`` read:
+
+.. code-block:: text
+
+   gap                1309 x   734       40%     41.8%                  70.1% fail
+   band_above_gap     1309 x  1065       55%     55.2%                  83.0% pass
+   band_above_west     703 x  1065       39%     32.0%                  49.3% fail
+   band_above_east     703 x  1065       33%     32.3%                  58.6% fail
+
+On the seventh pass's routed database (73a2f20, finished without GDS), the crossing report of commit 6ea5237 with per-corner extraction read the worst Gray bus, lane 3's write pointer, at 1.161 ns with a spread of 0.847 ns (limits 5.0 and 1.5 ns), and the power report read 169.645 mW at full load and 3.217 mW idle at the typical corner (1.9%, limit 15%), with 99.6% of pins annotated and the macros apart (6.638 mW and 0.003 mW).
+The other own scripts (clock trees, macro-input hold, scan shift, four-state) were not run on these passes before the session's stop.
