@@ -91,6 +91,9 @@ The ECO's routing ended with no violation, and ``make signoff`` then read (commi
      - 172.47 ps on 1 pin
      - 167.59 ps on 1 pin (``u_ring0.rd_data[15]``)
 
+The same run's lock, design, size, bench, structure, coverage, crossings, placement, equivalence, parasitics, corners, grid, antenna, exceptions, constrained, sdc, macros, power, LVS, routing, gate-level simulation and IR groups passed; its DRC, RTL, mutant and record groups and the own scripts had not reported when the session stopped, so runs/signoff.csv was not renewed.
+The signoff run of the database without the ECO had likewise passed every group but slack, clocks and electrical up to its RTL group, with DRC and mutants still running at the stop.
+
 The hand-off views were built from this database (``make views``) and read back clean, with setup -0.236 ns at slow in the stand-alone SDC.
 
 What was not finished: the ECO's setup repair used sizing, pin swaps and buffering only and stopped at -0.236 ns; three read-data outputs stay just over 300 fF because its repair did not buffer them; the whole ``make signoff`` of the eighth pass reused the stages from synthesis to routing of commit 7e34f52, whose inputs hash equal, so no clean-checkout rebuild of the last commit was run.
