@@ -63,8 +63,8 @@ The macros' VDD! and VDDARRAY! are both on VDD.
 
 The chip's TopMetal2 grid connects to the TopMetal1 straps wherever the two cross.
 The specification assumes chip straps at a pitch of 150 um, and limits the static IR drop to 3 % of the supply on each rail, from the chip's supply pads to the cells.
-The sign-off IR check of the block feeds each net over the whole length of its TopMetal1 straps, so its figure is the drop inside the block alone.
-The block's share of the 3 % is to be filled from the final run's sign-off, since no recorded run has kept that figure yet.
+The sign-off IR check of the block feeds each net only at the 432 points where such chip straps would cross its TopMetal1 straps, so its figure is the drop inside the block alone.
+The block takes 0.19 % on VDD (2.28 mV) and 0.13 % on VSS (1.59 mV) of the 3 % (eighth pass after its ECO, commit ed79da1, runs/eighth_pass.rst).
 The chip's grid, its vias to the TopMetal1 straps and the pads take the rest.
 
 At full load the block takes 176.3 mW at the typical corner, 169.6 mW in the standard cells and 6.6 mW in the macros, or about 147 mA from 1.20 V (73a2f20, activity of the testbench's ``+test=workload`` run on the netlist).

@@ -92,6 +92,7 @@ The ECO's routing ended with no violation, and ``make signoff`` then read (commi
      - 167.59 ps on 1 pin (``u_ring0.rd_data[15]``)
 
 The same run's lock, design, size, bench, structure, coverage, crossings, placement, equivalence, parasitics, corners, grid, antenna, exceptions, constrained, sdc, macros, power, LVS, routing, gate-level simulation and IR groups passed; its DRC, RTL, mutant and record groups and the own scripts had not reported when the session stopped, so runs/signoff.csv was not renewed.
+Its IR group read a static drop of 2.28 mV (0.19%) on VDD and 1.59 mV (0.13%) on VSS, fed at the 432 points of ``[power]`` for each net (the PSM logs of ``build/signoff/drx/ir``).
 The signoff run of the database without the ECO had likewise passed every group but slack, clocks and electrical up to its RTL group, with DRC and mutants still running at the stop.
 
 The hand-off views were built from this database (``make views``) and read back clean, with setup -0.236 ns at slow in the stand-alone SDC.
