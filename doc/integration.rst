@@ -254,6 +254,7 @@ Both modes' constraints carry the exceptions below, and the cell and net delays 
 The eight Gray pointer buses are also checked apart, each at most 5.0 ns with its nine bits within 1.5 ns of each other.
 The worst bus is the write pointer of lane 3, with 1.098 ns and a spread of 0.787 ns at the slow corner and 0.455 ns and 0.323 ns at the fast corner (73a2f20).
 These figures are estimates, because both corners read the flow's one nominal extraction.
+With each corner's own extraction (``make parasitics``) the worst bus read 1.161 ns with a spread of 0.847 ns at the slow corner (73a2f20).
 
 Timing model
 ------------
