@@ -198,8 +198,11 @@ This absorbs the radios' 25 ppm offsets over the longest frame (a 4095-byte PSDU
 
 The rotator multiplies the on-time sample by conj(g) exp(-j theta), where g is the branch gain and theta its NCO phase.
 The NCO advances by its frequency once per chip strobe.
-The combiner sums the weighted chips of the combined branches.
+The combiner registers the four weighted chips where they enter it and sums the registered chips of the combined branches into its output register.
 A branch that is disabled, in reset, or not aligned is given a weight of zero.
+The entry register is there because the rotators sit beside their macros at both sides of the die, and the wire from them, the combine mask and the 16-bit sum did not fit one core cycle together (-0.236 ns at the eighth pass).
+It delays the combined chip by one core cycle.
+The receive latency absorbs that cycle, and the loop latency below, counted from the combiner output register, is unchanged, while the delay from an NCO update to the first combined chip that carries it grows by one cycle.
 
 The decision-directed phase error comes from the Barker symbol or from the winning CCK correlation.
 After the loop filter (proportional and integral), one register stage carries the same phase and frequency correction to all four NCOs.
@@ -313,6 +316,8 @@ While receive is off and for four cycles after the gate opens, receive control h
 Every domain has its own active-low asynchronous reset, released through ``drx_reset_sync`` on its own clock.
 In test mode each reset synchronizer passes its port straight through.
 The configuration link takes the core synchronizer's second stage directly for ``mac_cfg_ready``, ahead of the core reset tree, so that the write decode is not timed from the far end of that tree.
+A core reset is released at once to every core register through the reset tree, two core edges after ``core_rst_n`` rises.
+The tree is timed by recovery and removal checks, and at the eighth pass its slowest branch (into the maximum search) met recovery with 2.68 ns to spare at the slow corner, so the release is not copied for each unit.
 
 .. list-table::
    :header-rows: 1

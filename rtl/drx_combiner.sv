@@ -37,8 +37,8 @@ module drx_combiner (
   localparam int LAGS = 11;
   localparam int MINIMUM_SCORE = 6;
   localparam int MAXIMUM_DESKEW = 63;
-  // strobe to the sum, one cycle after the rotators write their weighted chips
-  localparam int WEIGHT_LATENCY = 22;
+  // strobe to the sum, two cycles after the rotators write their weighted chips
+  localparam int WEIGHT_LATENCY = 23;
 
   typedef enum logic [2:0] {
     STATE_IDLE,
@@ -358,19 +358,35 @@ module drx_combiner (
     end
   end
 
-  // output register
+  // weighted chips registered where they enter
+  // the rotators sit beside their macros at both sides of the die, and the wire from them, the combine mask
+  // and the sum did not fit one core cycle together (-0.236 ns at the eighth pass).
+  logic [3:0][13:0]   entry_i;
+  logic [3:0][13:0]   entry_q;
   logic signed [15:0] sum_i;
   logic signed [15:0] sum_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      entry_i <= '0;
+      entry_q <= '0;
+    end else begin
+      entry_i <= weighted_i;
+      entry_q <= weighted_q;
+    end
+  end
 
   // a rotator gives a weight of zero to a branch that is not combined, so the sum takes no mask
   always_comb begin
     sum_i = '0;
     sum_q = '0;
     for (int b = 0; b < 4; b++) begin
-      sum_i = sum_i + 16'($signed(weighted_i[b]));
-      sum_q = sum_q + 16'($signed(weighted_q[b]));
+      sum_i = sum_i + 16'($signed(entry_i[b]));
+      sum_q = sum_q + 16'($signed(entry_q[b]));
     end
   end
+
+  // output register
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
