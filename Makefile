@@ -26,7 +26,7 @@ SYNTH_INPUTS = $(ROOT)/flow/config.mk $(ROOT)/constraints/func.sdc $(sort $(wild
 FLOORPLAN_INPUTS = $(addprefix $(HOOKS)/,outline.tcl scan_replace.tcl pins.tcl floorplan.tcl clock_roots.tcl pdn.tcl tracks.tcl fastroute.tcl)
 PLACE_INPUTS = $(addprefix $(HOOKS)/,channels.tcl ties.tcl scan_stitch.tcl buffering.tcl supplies.tcl)
 CTS_INPUTS = $(addprefix $(HOOKS)/,cts.tcl post_cts.tcl)
-ROUTE_INPUTS = $(addprefix $(HOOKS)/,fastroute.tcl rails.tcl route_repair.tcl sram_inputs.tcl antennas.tcl)
+ROUTE_INPUTS = $(addprefix $(HOOKS)/,fastroute.tcl rails.tcl route_repair.tcl sram_inputs.tcl antennas.tcl antenna_margin.tcl)
 FINISH_INPUTS = $(ROOT)/flow/config.mk
 
 # a stage runs again only when the hash of its inputs' contents, chained to the previous stage's hash, changes.

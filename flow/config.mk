@@ -75,6 +75,9 @@ export PRE_CTS_TCL = $(DRX_HOOKS)/cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(DRX_HOOKS)/post_cts.tcl
 export SETUP_SLACK_MARGIN = 0.05
+# the tree stage's repair reaches for the gap to global route (post_cts.tcl), on the worst half of the endpoints
+export CTS_SETUP_MARGIN = 0.45
+export CTS_TNS_END_PERCENT = 50
 # repair works at the slow corner, where an SRAM input allows 0.595 ns; the typical and fast views allow 0.8 and 0.64 times that
 export SLEW_MARGIN = 20
 # routed read-data flop outputs reached 342.6 fF against 300 where repair aimed at 270 fF (estimate: the pre-route value was not read)
@@ -84,6 +87,7 @@ export HOLD_SLACK_MARGIN = 0.1
 
 # routing and finishing, with no decap among the fill cells
 export PRE_GLOBAL_ROUTE_TCL = $(DRX_HOOKS)/antennas.tcl
+export POST_GLOBAL_ROUTE_TCL = $(DRX_HOOKS)/antenna_margin.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 export SKIP_REPORT_METRICS = 1
 

@@ -119,7 +119,95 @@ foreach net [$block getNets] {
 }
 utl::info FLW 951 "$split clock nets split to the fanout limit"
 
+# registers left on upper tree nets
+# the tree builder hangs a few registers on nets that drive the next level's buffers. one such register sat 375 um
+# from its driver (u_ring0.rd_data[15], 167.6 ps of clock slew at typical against 150). each register more than
+# 100 um from its driver moves to the nearest leaf of the same tree that drives fewer than eight pins.
+proc tree_root {net} {
+  while 1 {
+    set upper ""
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal] && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        set upper [[$inst findITerm A] getNet]
+      }
+    }
+    if {$upper eq "" || $upper eq "NULL" || [$upper getSigType] ne "CLOCK"} {
+      return $net
+    }
+    set net $upper
+  }
+}
+
+set dbu [$block getDbUnitsPerMicron]
+set moved 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver ""
+  set buffers 0
+  set registers {}
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {[string match sg13g2_buf_* [$master getName]]} {
+      incr buffers
+    } elseif {![$master isBlock]} {
+      lappend registers $iterm
+    }
+  }
+  if {$driver eq "" || !$buffers || ![llength $registers]} {
+    continue
+  }
+  lassign [$driver getAvgXY] found driver_x driver_y
+  set leaves [tree_leaves [tree_root $net]]
+  foreach iterm $registers {
+    lassign [$iterm getAvgXY] found x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) <= 100 * $dbu} {
+      continue
+    }
+    set best ""
+    foreach leaf $leaves {
+      if {[llength [$leaf getITerms]] - 1 >= 8} {
+        continue
+      }
+      set gate 0
+      foreach pin [$leaf getITerms] {
+        if {[string match sg13g2_slgcp_* [[[$pin getInst] getMaster] getName]]} {
+          set gate 1
+        }
+      }
+      if {$gate} {
+        continue
+      }
+      foreach pin [$leaf getITerms] {
+        if {[$pin isOutputSignal]} {
+          lassign [$pin getAvgXY] found leaf_x leaf_y
+          set distance [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}]
+          if {$best eq "" || $distance < $best_distance} {
+            set best $leaf
+            set best_distance $distance
+          }
+        }
+      }
+    }
+    if {$best ne "" && $best_distance < abs($x - $driver_x) + abs($y - $driver_y)} {
+      $iterm disconnect
+      $iterm connect $best
+      incr moved
+    }
+  }
+}
+utl::info FLW 952 "$moved registers moved from upper tree nets to leaves"
+
 # port budgets against the built tree, then repair
+# setup read 0.45 ns worse at global route than after the tree at the eighth pass (-0.462 against -0.016 ns), and
+# repair at global route is slow, so the tree stage repairs with that gap as its margin and across footprints.
+set ::env(SETUP_SLACK_MARGIN) $::env(CTS_SETUP_MARGIN)
+set ::env(TNS_END_PERCENT) $::env(CTS_TNS_END_PERCENT)
+set ::env(MATCH_CELL_FOOTPRINT) 0
 set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
 estimate_parasitics -placement
