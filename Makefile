@@ -126,8 +126,8 @@ FINAL_PARASITICS = SPEF_SLOW=$(BUILD)/parasitics/slow.spef SPEF_FAST=$(BUILD)/pa
 formal:
 	$(ROOT)/formal/prove.sh $(BUILD)/formal
 
-.PHONY: own-checks gray-buses clock-trees fourstate scan-shift power-modes utilization macro-hold region-density-final
-own-checks: gray-buses clock-trees fourstate scan-shift power-modes utilization macro-hold region-density-final views-readback
+.PHONY: own-checks gray-buses clock-trees fourstate scan-shift power-modes utilization macro-hold region-density-final path-causes
+own-checks: gray-buses clock-trees fourstate scan-shift power-modes utilization macro-hold region-density-final views-readback path-causes
 
 gray-buses: parasitics
 	DATABASE=$(FINAL_DATABASE) $(FINAL_PARASITICS) $(OPENROAD_RUN) $(ROOT)/scripts/gray_buses.tcl
@@ -149,6 +149,9 @@ utilization: finish
 
 macro-hold: parasitics
 	DATABASE=$(FINAL_DATABASE) $(FINAL_PARASITICS) $(OPENROAD_RUN) $(ROOT)/scripts/macro_hold.tcl
+
+path-causes: parasitics
+	DATABASE=$(FINAL_DATABASE) $(FINAL_PARASITICS) $(OPENROAD_RUN) $(ROOT)/scripts/path_causes.tcl
 
 region-density-final: finish
 	DATABASE=$(FINAL_DATABASE) $(OPENROAD_RUN) $(ROOT)/scripts/region_density.tcl

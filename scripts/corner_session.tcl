@@ -87,26 +87,33 @@ proc corner_result {failed rows expected subject figures} {
 
 # libraries of a corner
 # The corner checks run at slow and fast only, and the power check at typical.
+# The standard cells are the flow platform's views (revision 0.1.3), which the flow and sign-off read. The kit's own
+# copy is a later revision (0.1.4) whose delays differ by a few percent.
 proc read_libraries {corner {corners {slow fast}}} {
-  set kit [expr {[info exists ::env(PDK_ROOT)] ? $::env(PDK_ROOT) : "/opt/pdk"}]/ihp-sg13g2/libs.ref
+  set flow [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]/platforms/ihp-sg13g2/lib
+  set kit [expr {[info exists ::env(PDK_ROOT)] ? $::env(PDK_ROOT) : "/opt/pdk"}]/ihp-sg13g2/libs.ref/sg13g2_sram/lib
   set libraries [dict create \
-    slow [list sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib] \
-    typical [list sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_typ_1p20V_25C.lib] \
-    fast [list sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_fast_1p32V_m55C.lib]]
+    slow [list $flow/sg13g2_stdcell_slow_1p08V_125C.lib $kit/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib] \
+    typical [list $flow/sg13g2_stdcell_typ_1p20V_25C.lib $kit/RM_IHPSG13_2P_256x32_c2_bm_bist_typ_1p20V_25C.lib] \
+    fast [list $flow/sg13g2_stdcell_fast_1p32V_m40C.lib $kit/RM_IHPSG13_2P_256x32_c2_bm_bist_fast_1p32V_m55C.lib]]
   if {$corner ni $corners} {
     fail_early "unknown corner $corner"
   }
   foreach library [dict get $libraries $corner] {
-    if {![file exists $kit/$library]} {
-      fail_early "library $kit/$library not found"
+    if {![file exists $library]} {
+      fail_early "library $library not found"
     }
-    read_liberty $kit/$library
+    read_liberty $library
   }
 }
 
 # design and constraints
+# port budgets count from the built tree's arrivals, as in sign-off
 proc read_design {} {
   read_db $::env(DATABASE)
+  if {[has_clock_tree]} {
+    set ::clock_tree_built 1
+  }
   set sdc [expr {[info exists ::env(SDC)] ? $::env(SDC) : "$::root/constraints/func.sdc"}]
   if {![file exists $sdc]} {
     fail_early "constraints $sdc not found"
