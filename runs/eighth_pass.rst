@@ -36,7 +36,7 @@ The routed database without an ECO was finished and signed off on its own (commi
    * - Check, no ECO
      - Result
    * - setup, ``func``, slow
-     - -0.2638 ns, worst from ``u_reset_sync.released`` to ``u_max_search``
+     - -0.2638 ns, worst from a CCK correlator's input register (``_287637_``) to ``g_correlator[6].u_cck_correlator.result_q[17]``
    * - hold, every mode and corner
      - met
    * - slew
@@ -79,7 +79,7 @@ The ECO's routing ended with no violation, and ``make signoff`` then read (commi
      - -0.2638 ns, 56 endpoints, 5.197 ns in all
      - -0.23559 ns, 20 endpoints, 1.538 ns in all
    * - worst path
-     - ``u_reset_sync.released`` into ``u_max_search``
+     - a CCK correlator's input register (``_287637_``) to ``g_correlator[6].u_cck_correlator.result_q[17]``
      - ``u_combiner.state[3]`` to ``u_combiner.chip_i[14]``
    * - hold
      - met
@@ -93,6 +93,8 @@ The ECO's routing ended with no violation, and ``make signoff`` then read (commi
 
 The same run's lock, design, size, bench, structure, coverage, crossings, placement, equivalence, parasitics, corners, grid, antenna, exceptions, constrained, sdc, macros, power, LVS, routing, gate-level simulation and IR groups passed; its DRC, RTL, mutant and record groups and the own scripts had not reported when the session stopped, so runs/signoff.csv was not renewed.
 Its IR group read a static drop of 2.28 mV (0.19%) on VDD and 1.59 mV (0.13%) on VSS, fed at the 432 points of ``[power]`` for each net (the PSM logs of ``build/signoff/drx/ir``).
+An earlier version of this record named ``u_reset_sync.released`` into ``u_max_search`` as the worst path before the ECO.
+That is the first path of the report, in the asynchronous group, and it met recovery with 2.68 ns to spare; the worst setup path is the one given above.
 The signoff run of the database without the ECO had likewise passed every group but slack, clocks and electrical up to its RTL group, with DRC and mutants still running at the stop.
 
 The hand-off views were built from this database (``make views``) and read back clean, with setup -0.236 ns at slow in the stand-alone SDC.
