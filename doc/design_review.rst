@@ -4,6 +4,7 @@ Draba-DRX design review
 The plan of Draba-DRX was reviewed before any design work, from the requirements and the plan alone.
 Every finding was shown with a failing case worked through the plan, and the fix or the reason for none is given with each finding as the specification now has it.
 Findings R1 to R12 come from the review of the first plan, and S1 to S5 from a second review of the fixed plan.
+E1 to E5 come from a review of the combiner's entry register (commit 3a5f7f3), made from the requirements and the change alone, with bench runs of the RTL before and after it and of a variant with the strobe-to-sum delay left at 22 cycles.
 A finding is serious when a frame, a register access or a sign-off check would fail, and minor when only a figure or a table of the plan was wrong.
 
 Bench runs are named by their plusarg, and flow runs by the report that shows the result.
@@ -71,7 +72,7 @@ Bench runs are named by their plusarg, and flow runs by the report that shows th
      - serious
      - The LOOP_LATENCY register holds the worst count of a frame and is read over the configuration link.
        An RTL assertion checks the bound on every symbol.
-     - every frame run prints ``FIGURE loop_latency_cycles`` and fails above 20, and a mutant that adds a stage to the loop must fail the bench
+     - every frame run prints ``FIGURE loop_latency_cycles`` and fails above 20, and a mutant that adds a stage to the loop between the combiner output register and the NCOs must fail the bench (a stage ahead of that register is not counted, see E1)
    * - R9
      - A first count of 29,000 cells at 8 correlators would raise ``CORRELATORS`` to 15 only to approach 33,000, and no value from 9 to 15 divides 64.
      - serious as reported, no change
@@ -136,3 +137,33 @@ Bench runs are named by their plusarg, and flow runs by the report that shows th
      - Each ring's read-pointer Gray register raises a caught-up level when it has reached the branch's pointer, and the level is low after either reset and after every jump.
        The lane checks for overrun only after it has seen the level high for three lane cycles (the specification, section Pointer crossings).
      - ``+test=core_reset``, ``+test=lane_reset`` (resets with the pointers in both halves of the ring)
+   * - E1
+     - The entry register lengthens the real loop by one cycle (NCO write at 31 and 41 cycles after the last chip strobe of a Barker and a CCK symbol, against 30 and 40), while LOOP_LATENCY, counted from the combiner output register, still reads 17 for CCK and 7 for Barker.
+       A correction still reaches the same chip, with 0 to 1 cycles to spare after a Barker symbol and 2 to 4 after a CCK symbol (1 to 2 and 3 to 5 before).
+       No bench run can see this stage.
+     - minor
+     - The specification states the margins and that a CCK correction at the bound of 20 cycles would now reach one chip later (section Tracking).
+       The bound and its counting point are unchanged.
+     - none; the review's bench monitor measured the margins in eight runs
+   * - E2
+     - Core reset, lane reset and restart with the new register: the entry register is reset with the core, reloaded every cycle, and only loaded into the output register after a fire in lock, so no stale chip is summed.
+     - none
+     - none needed; the chip streams before and after the change are equal in these runs
+     - ``+test=core_reset``, ``+test=lane_reset``, ``+test=rx_off``
+   * - E3
+     - A branch dropped from the combining while locked: the combine mask is sampled 22 cycles after the strobe in both designs, so a chip is never partly masked and a dropped branch leaves at the same chip as before.
+     - none
+     - none needed
+     - ``+test=lane_reset``, ``+test=drift``, ``+test=overrun``; no run aims at the exact cycle of the mask change
+   * - E4
+     - The strobe-to-sum delay did not need to grow from 22 to 23 cycles, since the weighted chip is final 20 cycles after the strobe.
+       The longer delay adds 7.3 ns of receive latency, and its comment counts the cycles from the rotators' write one short, as the old comment did.
+     - minor
+     - Kept at 23, because the flow and sign-off of the final run were made with it.
+       The comment is left as it is for the same reason.
+     - the bench passes with either value
+   * - E5
+     - The change was made for timing, and no timing run backed it when it was reviewed.
+     - minor
+     - The final run's slack group gives the figure (runs/ninth_pass.rst).
+     - signoff slack group of the final run

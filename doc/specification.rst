@@ -201,8 +201,10 @@ The NCO advances by its frequency once per chip strobe.
 The combiner registers the four weighted chips where they enter it and sums the registered chips of the combined branches into its output register.
 A branch that is disabled, in reset, or not aligned is given a weight of zero.
 The entry register is there because the rotators sit beside their macros at both sides of the die, and the wire from them, the combine mask and the 16-bit sum did not fit one core cycle together (-0.236 ns at the eighth pass).
-It delays the combined chip by one core cycle.
-The receive latency absorbs that cycle, and the loop latency below, counted from the combiner output register, is unchanged, while the delay from an NCO update to the first combined chip that carries it grows by one cycle.
+It delays the combined chip by one core cycle, which the receive latency absorbs (518.9 to 526.2 ns in ``+test=workload``).
+The loop latency below counts from the combiner output register and stays at 17 cycles, but the span from a symbol's last chip strobe to the NCO write is one cycle longer.
+A correction still reaches the same chip as before, the second chip of the next symbol after a Barker symbol and the third after a CCK symbol, with 0 to 1 and 2 to 4 cycles to spare (1 to 2 and 3 to 5 without the register).
+At the bound of 20 cycles a CCK correction would now reach the fourth chip.
 
 The decision-directed phase error comes from the Barker symbol or from the winning CCK correlation.
 After the loop filter (proportional and integral), one register stage carries the same phase and frequency correction to all four NCOs.
