@@ -96,9 +96,9 @@
       "+test=lane_reset",
       "+test=rx_off",
       "+test=overrun",
-      "+test=noisy55",
-      "+test=drift",
-      "+test=trim_cck",
+      "+test=noisy55 +append=cck_ties",
+      "+test=drift +append=trim_steps",
+      "+test=trim_cck +append=trim_reach",
       "+test=slips"
     ]
   },

@@ -210,6 +210,9 @@ The decision-directed phase error comes from the Barker symbol or from the winni
 After the loop filter (proportional and integral), one register stage carries the same phase and frequency correction to all four NCOs.
 Each branch also trims its own phase.
 It correlates its own weighted chips of the symbol with the decided symbol and turns its NCO by a small step toward it, so that branches whose residual frequencies differ stay in phase to the end of the longest frame.
+The trim must follow a residual of up to 5.0 kHz between a branch and the common correction, at every rate, to the end of the longest frame (16.4 ms at 2 Mb/s, 3.0 ms at 11 Mb/s).
+The radios' 25 ppm offsets are taken out by each branch's own preamble estimate, which the verification plan accepts within 30 FREQ steps (5.0 kHz) of the branch's carrier, and the common loop removes only the weighted mean of the estimates' errors, so two equal branches whose estimates err in opposite directions each keep their whole error.
+At the reset trim shift of 8 the step is 2^-8 turn a symbol, which follows at most 3.9 kHz at 1 and 2 Mb/s and 5.4 kHz at 5.5 and 11 Mb/s.
 
 Despreading and decisions
 -------------------------
@@ -582,15 +585,15 @@ Every frame run prints ``FIGURE loop_latency_cycles`` and ``FIGURE rx_latency_ns
    * - ``+test=overrun``
      - ``reader_hold`` set on one branch while its lane keeps writing
      - the overrun flag rises, and is cleared when ``rx_enable`` rises
-   * - ``+test=noisy55``
-     - 5.5 Mb/s frame at the lowest signal-to-noise ratio at which the four-codeword rule decodes every byte
-     - the four legal codewords at 5.5 Mb/s
-   * - ``+test=drift``
-     - 2 Mb/s frame at 12 dB whose branches 1 and 2 carry most of the signal and step their carriers by +3 and -3 kHz after the header, with antenna 0 too weak to be detected
-     - the per-branch phase trim, and a branch that never finishes its search is left out of the combining and the trailer
-   * - ``+test=trim_cck``
-     - 11 Mb/s frame at 12 dB whose branches 1 and 2 carry most of the signal and step their carriers by +3 and -3 kHz after the header
-     - the per-branch phase trim on CCK symbols
+   * - ``+test=noisy55 +append=cck_ties``
+     - 5.5 Mb/s frame at the lowest signal-to-noise ratio at which the four-codeword rule decodes every byte, then an 11 Mb/s frame on one noise-free branch in which nine symbols rank exactly one step above another codeword of the correlators for codewords 32 to 47
+     - the four legal codewords at 5.5 Mb/s, and the exact correlation and ranking arithmetic at a near-tie
+   * - ``+test=drift +append=trim_steps``
+     - 2 Mb/s frame at 12 dB whose branches 1 and 2 carry most of the signal and step their carriers by +3 and -3 kHz after the header, with antenna 0 too weak to be detected, then a 2 Mb/s frame of 200 bytes at 20 dB whose branches 2 and 3 carry most of the signal and step by +3.9 and -3.9 kHz
+     - the per-branch phase trim, close to its reach at 2 Mb/s, and a branch that never finishes its search is left out of the combining and the trailer
+   * - ``+test=trim_cck +append=trim_reach``
+     - 11 Mb/s frame at 12 dB whose branches 1 and 2 carry most of the signal and step their carriers by +3 and -3 kHz after the header, then an 11 Mb/s frame of 600 bytes and a 2 Mb/s frame of 300 bytes at 20 dB whose branches 2 and 3 step by +5.0 and -5.0 kHz
+     - the per-branch phase trim on CCK symbols, and the largest residual that the trim must follow at both symbol rates
    * - ``+test=slips``
      - 2 Mb/s frame with lanes 0 and 1 at +300 and -300 ppm, a stress far beyond the 25 ppm of the radios
      - early-late phase steps and read-pointer slips, counted in BRANCH0 to BRANCH3
