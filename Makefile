@@ -17,7 +17,8 @@ STAMPS = $(BUILD)/stamps
 VIEWS = $(BUILD)/views
 HOOKS = $(ROOT)/flow/scripts
 
-ORFS = $(MAKE) -C $(FLOW_HOME) --no-print-directory DESIGN_CONFIG=$(ROOT)/flow/config.mk WORK_HOME=$(BUILD) \
+# the flow's steps run one after another: under make -j, ORFS started 1_synth before its netlist was written
+ORFS = $(MAKE) -j 1 -C $(FLOW_HOME) --no-print-directory DESIGN_CONFIG=$(ROOT)/flow/config.mk WORK_HOME=$(BUILD) \
   RTL_DIR=$(RTL_DIR) NUM_CORES=$(NUM_CORES) YOSYS_EXE=$(YOSYS) OPENROAD_EXE=$(OPENROAD)
 OPENROAD_RUN = $(OPENROAD) -exit -no_init -threads $(NUM_CORES)
 
