@@ -407,41 +407,47 @@ Lanes 0 and 3 reach their channels directly, and lanes 1 and 2 run north beside 
 Each reader, with both ends of its lane's Gray buses, sits at the inner mouth of its lane's channel.
 Each root gate is placed within 50 um of its clock pin.
 
-At about 26 um2 a placed cell, the four branches (20,400 cells) alone would fill the gap between the columns.
+At about 26 um2 a placed cell, the four branches (20,400 cells) alone would fill the gap between the columns of the planned outline.
 The branch logic is therefore split by how closely it is tied to the macros.
 The matched filters and early-late loops take the read data one register stage later and sit in the band above their own column.
+
+The outline that was built is 2735.04 x 1821.96 um (see Outline estimate), so each region is larger than planned.
+The table gives the plan for the 2150 x 1430 um outline beside the built regions and what the placer made of them in the ninth pass (``scripts/region_density.tcl`` on the routed database, runs/ninth_pass.rst).
+A region's density counts the standard cells that lie in it, and its share is the part of its planned units' cells that lie inside it.
 
 .. list-table::
    :header-rows: 1
 
    * - Region
-     - Area
      - Contents
-     - Planned cells
-     - Cell density
+     - Plan: area, cells, density
+     - Built: area
+     - Built: density, share inside
    * - gap between the columns
-     - 744 x 730 um, 0.54 mm2
      - lane capture, four readers, Gray synchronizers, rotators 0 and 3
-     - 8,200
-     - 40 %
+     - 744 x 730 um, 8,200, 40 %
+     - 1309 x 734 um
+     - 42.0 %, 70.0 %
    * - band above the gap
-     - 744 x 700 um, 0.52 mm2
      - rotators 1 and 2, combiner, CCK bank, maximum search, phase loop
-     - 11,100
-     - 55 %
+     - 744 x 700 um, 11,100, 55 %
+     - 1309 x 1065 um
+     - 56.6 %, 80.9 %
    * - band above the west column
-     - 703 x 700 um, 0.49 mm2
      - matched filters and early-late loops 0 and 1, despreader, PLCP, byte stream
-     - 7,300
-     - 39 %
+     - 703 x 700 um, 7,300, 39 %
+     - 703 x 1065 um
+     - 31.4 %, 46.2 %
    * - band above the east column
-     - 703 x 700 um, 0.49 mm2
      - matched filters and early-late loops 2 and 3, configuration, receive control
-     - 6,300
-     - 33 %
+     - 703 x 700 um, 6,300, 33 %
+     - 703 x 1065 um
+     - 31.0 %, 55.2 %
 
 The gap stays light because lanes 1 and 2 and the core trunk pass through it and the channels' hold and tie cells spill into it.
-Regions or blockages are used in placement only where a run shows that the placer mixes the branches.
+The placer follows the plan only in part: it keeps the band above the gap, but spreads the branch logic of the west and east bands toward the gap, where the rotators and readers are.
+Three attempts to hold the units in their bands (hard regions, guided start positions and enforced bands) are recorded in the placement record (runs/placement_bands.rst).
+The enforced bands doubled the wirelength and lost 24 ns of setup, so the flow keeps the placer's result and the region density check stays open.
 
 Outline estimate
 ~~~~~~~~~~~~~~~~
@@ -454,6 +460,9 @@ With the macros' 0.770 mm2, a utilization of 53 % needs a core of 3.04 to 3.11 m
 The two columns then leave a gap of 744 um, and the bands above them are 700 um tall.
 The first placed netlist replaces this estimate.
 With the corrected size, the flow's outline hook sized the first placement at 2617.92 x 1746.36 um, which leaves a gap of 1,192 um between the columns and bands 989 um tall.
+The outline hook now sizes the die from the synthesized area of the scan flops and other cells (1.445 mm2 in the ninth pass), the macros and a growth allowance of 26 % for the trees and repairs, at a utilization of 53 %.
+That gives 2735.04 x 1821.96 um (4.983 mm2, against the outline goal of 5.01 mm2), with a gap of 1309 um between the columns and bands 1065 um tall.
+The routed utilization is 50.88 % (ninth pass, ``scripts/utilization.tcl``).
 
 Power grid
 ~~~~~~~~~~
