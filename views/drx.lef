@@ -810,15 +810,15 @@ MACRO drx
   END VDD
   OBS
     LAYER Metal1 ;
-     RECT  1.295 0 2725.585 1821.96 ;
+     RECT  1.295 0 2726.065 1821.96 ;
     LAYER Metal2 ;
-     RECT  1.295 0 2725.585 1821.96 ;
+     RECT  1.295 0 2726.065 1821.96 ;
     LAYER Metal3 ;
-     RECT  1.295 0 2725.585 1821.96 ;
+     RECT  1.295 0 2726.065 1821.96 ;
     LAYER Metal4 ;
-     RECT  1.295 0 2725.585 1821.96 ;
+     RECT  1.295 0 2726.065 1821.96 ;
     LAYER Metal5 ;
-     RECT  1.295 0 2725.585 1821.96 ;
+     RECT  1.295 0 2726.065 1821.96 ;
   END
 END drx
 END LIBRARY
