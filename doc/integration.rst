@@ -7,8 +7,9 @@ Signals are routed on Metal2 to Metal5 and the signal pins are on Metal4.
 The supply pins are on TopMetal1, and TopMetal2 is left to the chip.
 The eight ``RM_IHPSG13_2P_256x32_c2_bm_bist`` macros stand in two columns along the west and east edges.
 
-Figures marked (73a2f20) were measured on the routed database of commit 73a2f20, with the flow's one SPEF at every corner.
-That database has a die of 2735.04 x 1821.96 um.
+Figures marked (ninth pass) come from the routed database of the ninth pass, a ``make signoff`` from a clean clone of commit d9a32cd, whose views are the committed ones.
+Figures marked (73a2f20) were measured on the routed database of commit 73a2f20, with the flow's one SPEF at every corner, and were not measured again.
+Both databases have a die of 2735.04 x 1821.96 um.
 
 Pins
 ----
@@ -16,7 +17,7 @@ Pins
 Every signal pin is a Metal4 rectangle of 0.3 x 1.0 um on the die edge, 4.8 um from its neighbours.
 The radios' pins face the south edge and the MAC's the north edge.
 The east and west edges carry no pins, because the macro columns are flush with them.
-The table gives the pin centres from the die's west edge (73a2f20), and the LEF gives every pin.
+The table gives the pin centres from the die's west edge (ninth pass, unchanged since 73a2f20), and the LEF gives every pin.
 
 .. list-table::
    :header-rows: 1
@@ -57,18 +58,19 @@ Supplies
 
 The block has one supply, VDD, and one ground, VSS.
 Its supply pins are the vertical TopMetal1 straps of its grid, 2.2 um wide and running the height of the core.
-There are 36 pairs at a pitch of 75.6 um, with VSS at x = 22.58 um and VDD 6.2 um east of it in the first pair (73a2f20).
+There are 36 pairs at a pitch of 75.6 um, with VSS at x = 22.58 um and VDD 6.2 um east of it in the first pair (ninth pass, unchanged since 73a2f20).
 Inside the block, horizontal Metal5 straps cross every macro and connect to the macros' Metal4 supply pins, and Metal1 rails feed the standard cells.
 The macros' VDD! and VDDARRAY! are both on VDD.
 
 The chip's TopMetal2 grid connects to the TopMetal1 straps wherever the two cross.
 The specification assumes chip straps at a pitch of 150 um, and limits the static IR drop to 3 % of the supply on each rail, from the chip's supply pads to the cells.
 The sign-off IR check of the block feeds each net only at the 432 points where such chip straps would cross its TopMetal1 straps, so its figure is the drop inside the block alone.
-The block takes 0.19 % on VDD (2.28 mV) and 0.13 % on VSS (1.59 mV) of the 3 % (eighth pass after its ECO, commit ed79da1, runs/eighth_pass.rst).
+The block takes 0.13 % on VDD (1.52 mV) and 0.13 % on VSS (1.59 mV) of the 3 % (ninth pass, runs/ninth_pass.rst).
 The chip's grid, its vias to the TopMetal1 straps and the pads take the rest.
 
 At full load the block takes 176.3 mW at the typical corner, 169.6 mW in the standard cells and 6.6 mW in the macros, or about 147 mA from 1.20 V (73a2f20, activity of the testbench's ``+test=workload`` run on the netlist).
 With receive off and every clock running, the standard cells take 3.2 mW, 1.9 % of their full-load power.
+The power script did not run on the ninth pass, because it stops on a net whose extraction is incomplete (signoff/pending, ``drx:parasitics``).
 
 Clocks
 ------
@@ -92,7 +94,7 @@ Clocks
 The block's timing allows a setup uncertainty of 0.22 ns on ``core_clk`` and 0.6 ns on the lane clocks, and a hold uncertainty of 0.05 ns.
 Jitter of the clocks at the pins must fit within these.
 Each clock enters a root clock gate placed within 50 um of its pin, and the block's own trees distribute it.
-At the slow corner the core tree's insertion delay is 1.58 to 2.15 ns and each lane tree's 0.91 to 1.15 ns, derates included (73a2f20, from its slow timing model).
+At the slow corner the core tree's insertion delay is 1.58 to 2.17 ns and each lane tree's 0.92 to 1.38 ns, derates included (ninth pass, from its slow timing model).
 
 The radios keep their clocks running while the chip transmits, and the block then holds its receive chain off at its own root gates.
 
@@ -139,7 +141,7 @@ Modes and scan
 In test mode every root gate is open, every reset synchronizer passes its port straight through and both ports of every macro are disabled.
 The resets are held high during shift, so shifting never resets a domain.
 Every flop is a scan flop, and each chain stays in one clock domain.
-The chains below were traced through the routed netlist (73a2f20), 12 chains of 12,251 flops in all.
+The chains below were traced through the placed netlist and shifted through in the routed one (ninth pass), 12 chains of 12,365 flops in all.
 
 .. list-table::
    :header-rows: 1
@@ -149,7 +151,7 @@ The chains below were traced through the routed netlist (73a2f20), 12 chains of 
      - Flops
    * - ``core_scan_in[i]`` to ``core_scan_out[i]``, i = 0 to 7
      - ``core_clk``
-     - 1,478 each, except 1,479 on chain 4 and 1,477 on chains 5 and 7
+     - 1,492 each, except 1,493 on chains 0 and 5 and 1,491 on chain 6
    * - ``antN_scan_in`` to ``antN_scan_out``, N = 0 to 3
      - ``antN_clk``
      - 107 each
@@ -255,6 +257,7 @@ The eight Gray pointer buses are also checked apart, each at most 5.0 ns with it
 The worst bus is the write pointer of lane 3, with 1.098 ns and a spread of 0.787 ns at the slow corner and 0.455 ns and 0.323 ns at the fast corner (73a2f20).
 These figures are estimates, because both corners read the flow's one nominal extraction.
 With each corner's own extraction (``make parasitics``) the worst bus read 1.161 ns with a spread of 0.847 ns at the slow corner (73a2f20).
+The Gray-bus script did not run on the ninth pass, for the same reason as the power script.
 
 Timing model
 ------------
@@ -269,7 +272,7 @@ It does not cover:
 - a hold or removal check on the reset ports, since their assertion is asynchronous,
 - the driving cells of the constraints, which are left out so that no clock arc counts the driver of its own port.
 
-These contents were read from a slow model of 73a2f20.
+These contents were read from the ninth pass's slow model.
 
 Hand-off views
 --------------
