@@ -165,5 +165,5 @@ Bench runs are named by their plusarg, and flow runs by the report that shows th
    * - E5
      - The change was made for timing, and no timing run backed it when it was reviewed.
      - minor
-     - The final run's slack group gives the figure (runs/ninth_pass.rst).
-     - signoff slack group of the final run
+     - The ninth pass's slack group has no combiner endpoint among its 24 failing ones, which are all CCK correlators (runs/ninth_pass.rst).
+     - signoff slack group of the ninth pass

@@ -143,3 +143,12 @@ WNS and TNS are core setup at the slow corner in ``func``: with placement parasi
      - 0
      - 0 after the ECO's routing
      - 3 capacitance pins by the ECO's extraction
+   * - `ninth pass <ninth_pass.rst>`_, clean clone, ``make signoff``
+     - d9a32cd
+     - ECO stage, GDS, ``signoff run --record``
+     - -0.46442
+     - -5.539 (24 endpoints)
+     - met
+     - 0
+     - not reported at the stop
+     - 50.88% utilization, 235 read-data flops on ``sg13g2_sdfrbpq_2``
