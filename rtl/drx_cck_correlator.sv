@@ -46,8 +46,15 @@ module drx_cck_correlator #(
   logic [1:0]              chip_phase;
   logic signed [15:0]      term_i;
   logic signed [15:0]      term_q;
+  logic signed [15:0]      term_i_held;
+  logic signed [15:0]      term_q_held;
+  logic                    clear_held;
   logic signed [18:0]      base_i;
   logic signed [18:0]      base_q;
+  logic                    sum_valid;
+  logic                    sum_first;
+  logic                    sum_last;
+  logic [5:0]              sum_codeword;
 
   // input stage
   // each correlator takes the combined chip and the chip index into registers
@@ -132,8 +139,26 @@ module drx_cck_correlator #(
       endcase
   end
 
-  assign base_i = (update && (chip_index == 3'd0)) ? 19'sd0 : $signed(ring_i[0]);
-  assign base_q = (update && (chip_index == 3'd0)) ? 19'sd0 : $signed(ring_q[0]);
+  // term register
+  // the term of the head codeword is added one cycle later, when that
+  // codeword's accumulator has moved from the head to the tail. the
+  // correlation path from the codeword index through the term select and the
+  // 19-bit sum missed setup by 0.46 ns at the ninth pass, with the bank spread
+  // over 1 mm, so it is split here at the cost of one loop cycle.
+  always_ff @(posedge clk) begin
+    term_i_held <= term_i;
+    term_q_held <= term_q;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      clear_held <= 1'b0;
+    else
+      clear_held <= update && (chip_index == 3'd0);
+  end
+
+  assign base_i = clear_held ? 19'sd0 : $signed(ring_i[COUNT-1]);
+  assign base_q = clear_held ? 19'sd0 : $signed(ring_q[COUNT-1]);
 
   // step sequence
   always_ff @(posedge clk or negedge rst_n) begin
@@ -158,33 +183,43 @@ module drx_cck_correlator #(
     end
   end
 
-  // accumulator ring, head updated into the tail
+  // accumulator ring
+  // the head passes to the tail unchanged, and the tail takes its term on the
+  // way to the next place
   always_ff @(posedge clk) begin
-    ring_i <= {base_i + 19'(term_i), ring_i[COUNT-1:1]};
-    ring_q <= {base_q + 19'(term_q), ring_q[COUNT-1:1]};
+    ring_i <= {ring_i[0], base_i + 19'(term_i_held), ring_i[COUNT-2:1]};
+    ring_q <= {ring_q[0], base_q + 19'(term_q_held), ring_q[COUNT-2:1]};
   end
 
   // result of the step just written
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      sum_valid <= 1'b0;
+      sum_first <= 1'b0;
+      sum_last <= 1'b0;
+      sum_codeword <= '0;
       result_valid <= 1'b0;
       result_first <= 1'b0;
       result_last <= 1'b0;
       result_codeword <= '0;
     end else begin
-      result_valid <= update && (chip_index == 3'd7) && !restart_any;
-      result_first <= update && (step == '0);
-      result_last <= update && last_step;
-      result_codeword <= codeword;
+      sum_valid <= update && (chip_index == 3'd7) && !restart_any;
+      sum_first <= update && (step == '0);
+      sum_last <= update && last_step;
+      sum_codeword <= codeword;
+      result_valid <= sum_valid && !restart;
+      result_first <= sum_first;
+      result_last <= sum_last;
+      result_codeword <= sum_codeword;
     end
   end
 
-  assign result_i = ring_i[COUNT - 1];
-  assign result_q = ring_q[COUNT - 1];
+  assign result_i = ring_i[COUNT - 2];
+  assign result_q = ring_q[COUNT - 2];
   // the ring turns on, so two cycles after result_valid the result has moved
   // two places down
-  assign result_delayed_i = ring_i[COUNT - 3];
-  assign result_delayed_q = ring_q[COUNT - 3];
+  assign result_delayed_i = ring_i[COUNT - 4];
+  assign result_delayed_q = ring_q[COUNT - 4];
 
   // the local chip register is read for the whole burst, so it must hold
   // until the next chip strobe.
