@@ -279,7 +279,7 @@ A read of an address that is not listed returns 0, and a write to it or to a rea
    * - 0x06
      - LOOP_GAIN
      - RW
-     - 0x0864
+     - 0x0764
      - bits 3 to 0 proportional shift; bits 7 to 4 integral shift; bits 11 to 8 branch trim shift
    * - 0x08 to 0x0B
      - BRANCH0 to BRANCH3

@@ -163,7 +163,7 @@ class Packet:
 
 
 class Receiver:
-    def __init__(self, lanes, ppb, threshold=0x40, loop_gain=0x0864, branch_enable=0xF):
+    def __init__(self, lanes, ppb, threshold=0x40, loop_gain=0x0764, branch_enable=0xF):
         self.branches = [Branch(k, lanes[k][0], lanes[k][1], ppb[k]) for k in range(len(lanes))]
         self.threshold = threshold
         self.proportional_shift = loop_gain & 0xF

@@ -116,7 +116,7 @@ module drx_config (
       search_threshold <= 16'h0040;
       proportional_shift <= 4'h4;
       integral_shift <= 4'h6;
-      trim_shift <= 4'h8;
+      trim_shift <= 4'h7;
     end else if (write_strobe) begin
       case (write_address)
         ADDRESS_CONTROL: begin

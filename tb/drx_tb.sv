@@ -43,7 +43,7 @@ module drx_tb;
   localparam logic [15:0] CONTROL_RESET = 16'h00F0;
   localparam logic [15:0] CONTROL_FIELDS = 16'h0FF1;
   localparam logic [15:0] THRESHOLD_RESET = 16'h0040;
-  localparam logic [15:0] LOOP_GAIN_RESET = 16'h0864;
+  localparam logic [15:0] LOOP_GAIN_RESET = 16'h0764;
   localparam logic [15:0] LOOP_GAIN_FIELDS = 16'h0FFF;
   localparam logic [15:0] RECEIVE_ON = 16'h00F1;
   localparam logic [15:0] RECEIVE_OFF = 16'h00F0;
