@@ -202,6 +202,38 @@ foreach net [$block getNets] {
 }
 utl::info FLW 952 "$moved registers moved from upper tree nets to leaves"
 
+# buffers with far loads
+# placement's fanout repair puts sg13g2_buf_1 (300 fF) beside a register and leaves it the whole net. at the ninth
+# pass one such buffer beside u_ring2.rd_data[31] drove 600 um to the branch logic, 306.6 fF once routed, while
+# global routing had estimated it under the repair target. every such buffer whose pins lie over 300 um apart,
+# the same span as for the read-data registers, takes sg13g2_buf_2 (600 fF) ahead of legalization.
+set stronger [[ord::get_db] findMaster sg13g2_buf_2]
+set upsized 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "sg13g2_buf_1"} {
+    continue
+  }
+  set output [[$inst findITerm X] getNet]
+  if {$output eq "NULL" || [$output getSigType] eq "CLOCK"} {
+    continue
+  }
+  set xs {}
+  set ys {}
+  foreach iterm [$output getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set xs [lsort -integer $xs]
+  set ys [lsort -integer $ys]
+  set span [expr {([lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]) / double($dbu)}]
+  if {$span > 300.0} {
+    $inst swapMaster $stronger
+    incr upsized
+  }
+}
+utl::info FLW 953 "$upsized buffers with pins over 300 um apart take sg13g2_buf_2"
+
 # port budgets against the built tree, then repair
 # setup read 0.45 ns worse at global route than after the tree at the eighth pass (-0.462 against -0.016 ns), and
 # repair at global route is slow, so the tree stage repairs with that gap as its margin and across footprints.
