@@ -150,5 +150,5 @@ WNS and TNS are core setup at the slow corner in ``func``: with placement parasi
      - -5.539 (24 endpoints)
      - met
      - 0
-     - not reported at the stop
+     - six of nine decks without an item; three had not ended when the machine and the database were lost
      - 50.88% utilization, 235 read-data flops on ``sg13g2_sdfrbpq_2``

@@ -119,7 +119,7 @@ The signoff run of ``make signoff`` (``signoff run signoff/drx.toml -j 8 --recor
    * - mutants
      - OPEN, 21 of 30 on this commit's bench (control logic 16 of 20); the near-tie CCK case added later catches two more (23 of 30, 17 of 20)
    * - DRC, record
-     - not reported when this record was written: at 06:38, 86 minutes in (the clean rebuild's decks took 52), six of the decks had ended with no item in their reports (front, back, wells and three of the extra decks, read from ``build/signoff/drx/drc/*.lyrdb``) and three were still running; the record group follows them, so runs/signoff.csv was not renewed from this run
+     - not reported when this record was written: at 06:38, 86 minutes in (the clean rebuild's decks took 52), six of the decks had ended with no item in their reports (front, back, wells and three of the extra decks, read from ``build/signoff/drx/drc/*.lyrdb``) and three were still running; the machine was replaced before they ended, with the database, so the ninth pass has no DRC verdict and no record group, and runs/signoff.csv was not renewed from it
 
 Setup
 ~~~~~
