@@ -202,9 +202,9 @@ The combiner registers the four weighted chips where they enter it and sums the 
 A branch that is disabled, in reset, or not aligned is given a weight of zero.
 The entry register is there because the rotators sit beside their macros at both sides of the die, and the wire from them, the combine mask and the 16-bit sum did not fit one core cycle together (-0.236 ns at the eighth pass).
 It delays the combined chip by one core cycle, which the receive latency absorbs (518.9 to 526.2 ns in ``+test=workload``).
-The loop latency below counts from the combiner output register and stays at 17 cycles, but the span from a symbol's last chip strobe to the NCO write is one cycle longer.
-A correction still reaches the same chip as before, the second chip of the next symbol after a Barker symbol and the third after a CCK symbol, with 0 to 1 and 2 to 4 cycles to spare (1 to 2 and 3 to 5 without the register).
-At the bound of 20 cycles a CCK correction would now reach the fourth chip.
+The loop latency below counts from the combiner output register, so the span from a symbol's last chip strobe to the NCO write is one cycle longer than LOOP_LATENCY.
+A correction reaches the second chip of the next symbol after a Barker symbol and the third after a CCK symbol, with 0 to 1 and 1 to 3 cycles to spare.
+At the bound of 20 cycles a CCK correction would reach the fourth chip.
 
 The decision-directed phase error comes from the Barker symbol or from the winning CCK correlation.
 After the loop filter (proportional and integral), one register stage carries the same phase and frequency correction to all four NCOs.
@@ -212,7 +212,8 @@ Each branch also trims its own phase.
 It correlates its own weighted chips of the symbol with the decided symbol and turns its NCO by a small step toward it, so that branches whose residual frequencies differ stay in phase to the end of the longest frame.
 The trim must follow a residual of up to 5.0 kHz between a branch and the common correction, at every rate, to the end of the longest frame (16.4 ms at 2 Mb/s, 3.0 ms at 11 Mb/s).
 The radios' 25 ppm offsets are taken out by each branch's own preamble estimate, which the verification plan accepts within 30 FREQ steps (5.0 kHz) of the branch's carrier, and the common loop removes only the weighted mean of the estimates' errors, so two equal branches whose estimates err in opposite directions each keep their whole error.
-At the reset trim shift of 8 the step is 2^-8 turn a symbol, which follows at most 3.9 kHz at 1 and 2 Mb/s and 5.4 kHz at 5.5 and 11 Mb/s.
+At the reset trim shift of 7 the step is 2^-7 turn a symbol, which follows at most 7.8 kHz at 1 and 2 Mb/s and 10.7 kHz at 5.5 and 11 Mb/s.
+At a shift of 8 it followed only 3.9 kHz at 1 and 2 Mb/s, and ``+test=trim_cck +append=trim_reach`` lost 6 bytes of its 2 Mb/s frame.
 
 Despreading and decisions
 -------------------------
@@ -264,6 +265,8 @@ The bound is 20 core cycles from a symbol's last combined chip (registered at th
      - 1
    * - last chip into all 64 accumulators, ceil(64 / ``CORRELATORS``)
      - 8
+   * - correlator term register
+     - 1
    * - running 64-way maximum, eight results a cycle
      - 3
    * - phase error of the winning correlation
@@ -275,10 +278,11 @@ The bound is 20 core cycles from a symbol's last combined chip (registered at th
    * - NCO phase update
      - 1
    * - total
-     - 17
+     - 18
 
 The NCO phase registers are written in the cycle after the broadcast register.
 Each CCK correlator registers the combined chip, its strobe and the chip index beside itself, because the broadcast to the bank and the 19-bit accumulation did not fit one core cycle together (the third and the clean-rebuild passes' worst setup paths, -1.54 ns and -1.45 ns).
+Each correlator also registers its term (the chip times the conjugate codeword chip) and adds it to the accumulator one cycle later, because the codeword select and the 19-bit sum missed setup by 0.46 ns together at the ninth pass.
 LOOP_LATENCY holds the worst count of a frame, and an assertion in the RTL checks the bound on every symbol.
 
 PLCP
