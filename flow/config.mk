@@ -41,6 +41,8 @@ export UTILIZATION_TARGET = 53
 # the clean rebuild's cells grew 28.5% from the synthesized area to routing, but the outline goal of
 # 5.01 mm2 holds the die to an allowance of 26%, so the flow must keep its growth under that
 export GROWTH_ALLOWANCE = 26
+# the specification's die area goal, which the outline never exceeds
+export DIE_AREA_GOAL = 5010000
 export POST_FLOORPLAN_TCL = $(DRX_HOOKS)/scan_replace.tcl
 export IO_CONSTRAINTS = $(DRX_HOOKS)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(DRX_HOOKS)/floorplan.tcl

@@ -43,6 +43,16 @@ set core_width [expr {round((1.5 * $die_height - 2 * $margin_x) / $site_width) *
 set die_width [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {$core_height + 2 * $margin_y}]
 
+# outline goal
+# the specification fixed the die area at RTL freeze, so a later netlist that asks for more
+# gets fewer rows, and a fuller core, instead of a larger die
+while {$die_width * $die_height > $::env(DIE_AREA_GOAL)} {
+  set core_height [expr {$core_height - $row_height}]
+  set die_height [expr {$core_height + 2 * $margin_y}]
+  set core_width [expr {floor((1.5 * $die_height - 2 * $margin_x) / $site_width) * $site_width}]
+  set die_width [expr {$core_width + 2 * $margin_x}]
+}
+
 # two macro columns and the lane pins between them must fit
 set macro_width 0.0
 foreach lib [$db getLibs] {
