@@ -5,6 +5,7 @@ CHIPS = 8
 ACCUMULATOR_BITS = 19
 CHIP_BITS = 16
 RANK_SHIFT = 5
+RESULT_PLACE = 6
 
 
 def wrap(value, bits):
@@ -42,7 +43,8 @@ def terms(chip_i, chip_q, phase):
 
 # correlations of every codeword over the last axis of the chips (any leading shape)
 # stuck is a (first codeword, last codeword, bit) that a term of phase 2 always carries in its real part
-# flips is an array of (codewords, chips) counts of bit-5 inversions that land on an accumulator after each chip
+# flips is an array of (codewords, chips) counts of bit-5 inversions that land on an accumulator after each chip,
+# the last column between the last chip and the result
 def correlations(chip_i, chip_q, stuck=None, flips=None):
     chip_i = np.asarray(chip_i, dtype=np.int64)[..., None, :]
     chip_q = np.asarray(chip_q, dtype=np.int64)[..., None, :]
@@ -58,9 +60,8 @@ def correlations(chip_i, chip_q, stuck=None, flips=None):
         total_i = np.zeros(term_i.shape[:-1], dtype=np.int64)
         for n in range(CHIPS):
             total_i = wrap(total_i + term_i[..., n], ACCUMULATOR_BITS)
-            if n < CHIPS - 1:
-                odd = (flips[:, n] % 2 == 1)
-                total_i = np.where(odd, wrap(total_i ^ 32, ACCUMULATOR_BITS), total_i)
+            odd = (flips[:, n] % 2 == 1)
+            total_i = np.where(odd, wrap(total_i ^ 32, ACCUMULATOR_BITS), total_i)
     total_q = wrap(term_q.sum(axis=-1), ACCUMULATOR_BITS)
     return total_i, total_q
 
@@ -72,13 +73,16 @@ def rank(total_i, total_q):
     return np.maximum(magnitude_i, magnitude_q) + (np.minimum(magnitude_i, magnitude_q) >> 1)
 
 
-# bit-5 inversions between chip updates of each codeword of a correlator whose ring turns every cycle:
-# one for every eight cycles from one update to the next
-def ring_flips(first, chip_cycles, first_position, count=8):
+# bit-5 inversions from one ring place of a correlator whose ring turns every cycle.
+# an accumulator passes every place once in eight cycles, so one lands for every eight cycles from one update to the
+# next. the sum is written into the result place and the result is read there, so that place adds one more after the
+# last chip.
+def ring_flips(first, chip_cycles, first_position, place, count=8):
     flips = np.zeros((CODEWORDS, CHIPS), dtype=np.int64)
     for slot in range(count):
         update = [chip_cycles[n] + (slot - first_position - (chip_cycles[n] - chip_cycles[0])) % count
                   for n in range(CHIPS)]
         for n in range(CHIPS - 1):
             flips[first + slot, n] = (update[n + 1] - update[n]) // count
+        flips[first + slot, CHIPS - 1] = int(place == RESULT_PLACE)
     return flips

@@ -17,6 +17,9 @@ US = 1e-6
 NAME = "cck_ties"
 SYMBOL_CHIPS = 8
 
+# the ring mutant inverts bit 5 of ring_i[6], the place that takes the sum and gives the result
+RING_PLACE = 6
+
 # one noise-free branch at 11 Mb/s, so every CCK decision follows the exact correlations.
 # the case is appended to noisy55, and the on-time samples of the symbols below are replaced.
 CASE = dict(seed=57, short=True, lead=30 * US, tail=30 * US, gain=0.45, phase=0.4, delay=6.0, octets=40)
@@ -28,31 +31,31 @@ CASE = dict(seed=57, short=True, lead=30 * US, tail=30 * US, gain=0.45, phase=0.
 FIRST_ONTIME = 5568
 TIES = [
     dict(symbol=0, kind="stuck",
-         weights=[(-579, 243), (-579, 243), (-573, 258), (-573, 258), (-573, 258), (-573, 258), (-573, 258), (-573, 258)],
+         weights=[(-579, 243), (-579, 243), (-566, 271), (-566, 271), (-566, 271), (-566, 271), (-566, 271), (-566, 271)],
          ring=([64491, 64504, 64516, 64529, 64541, 64554, 64566, 64579], 7)),
     dict(symbol=5, kind="ring",
-         weights=[(-573, 258), (-573, 258), (-573, 258), (-579, 243), (-579, 243), (-579, 243), (-579, 243), (-579, 243)],
+         weights=[(-566, 271), (-566, 271), (-566, 271), (-566, 271), (-579, 243), (-579, 243), (-579, 243), (-579, 243)],
          ring=([64991, 65004, 65016, 65029, 65041, 65054, 65066, 65079], 3)),
     dict(symbol=7, kind="ring",
-         weights=[(-573, 258), (-573, 258), (-573, 258), (-579, 243), (-579, 243), (-579, 243), (-579, 243), (-579, 243)],
+         weights=[(-566, 271), (-566, 271), (-566, 271), (-566, 271), (-579, 243), (-579, 243), (-579, 243), (-579, 243)],
          ring=([65191, 65204, 65216, 65229, 65241, 65254, 65266, 65279], 3)),
     dict(symbol=14, kind="stuck",
-         weights=[(-586, 228), (-586, 228), (-586, 228), (-579, 243), (-573, 258), (-573, 258), (-573, 258), (-573, 258)],
+         weights=[(-579, 243), (-579, 243), (-579, 243), (-579, 243), (-566, 271), (-566, 271), (-566, 271), (-566, 271)],
          ring=([65891, 65904, 65916, 65929, 65941, 65954, 65966, 65979], 7)),
     dict(symbol=22, kind="ring",
-         weights=[(-579, 243), (-579, 243), (-579, 243), (-586, 228), (-586, 228), (-586, 228), (-586, 228), (-586, 228)],
+         weights=[(-579, 243), (-579, 243), (-579, 243), (-579, 243), (-566, 271), (-566, 271), (-566, 271), (-566, 271)],
          ring=([66691, 66704, 66716, 66729, 66741, 66754, 66766, 66779], 7)),
     dict(symbol=26, kind="ring",
-         weights=[(-579, 243), (-579, 243), (-579, 243), (-586, 228), (-586, 228), (-586, 228), (-586, 228), (-586, 228)],
+         weights=[(-579, 243), (-579, 243), (-579, 243), (-579, 243), (-590, 214), (-590, 214), (-590, 214), (-590, 214)],
          ring=([67091, 67104, 67116, 67129, 67141, 67154, 67166, 67179], 7)),
     dict(symbol=31, kind="stuck",
-         weights=[(-586, 228), (-586, 228), (-586, 228), (-579, 243), (-579, 243), (-579, 243), (-579, 243), (-579, 243)],
+         weights=[(-590, 214), (-590, 214), (-590, 214), (-590, 214), (-579, 243), (-579, 243), (-579, 243), (-579, 243)],
          ring=([67591, 67604, 67616, 67629, 67641, 67654, 67666, 67679], 3)),
     dict(symbol=33, kind="stuck",
-         weights=[(-573, 258), (-573, 258), (-573, 258), (-579, 243), (-579, 243), (-579, 243), (-579, 243), (-579, 243)],
+         weights=[(-566, 271), (-566, 271), (-566, 271), (-566, 271), (-579, 243), (-579, 243), (-579, 243), (-579, 243)],
          ring=([67791, 67804, 67816, 67829, 67841, 67854, 67866, 67879], 3)),
     dict(symbol=39, kind="ring",
-         weights=[(-573, 258), (-573, 258), (-573, 258), (-579, 243), (-579, 243), (-579, 243), (-579, 243), (-579, 243)],
+         weights=[(-586, 228), (-586, 228), (-586, 228), (-586, 228), (-573, 258), (-573, 258), (-573, 258), (-573, 258)],
          ring=([68391, 68404, 68416, 68429, 68441, 68454, 68466, 68479], 3)),
 ]
 
@@ -64,7 +67,7 @@ def symbol_chips(chips, header_end, symbol):
 def arithmetic(tie):
     if tie["kind"] == "ring":
         cycles, position = tie["ring"]
-        return dict(flips=ring_flips(32, cycles, position))
+        return dict(flips=ring_flips(32, cycles, position, RING_PLACE))
     return dict(stuck=(40, 47, 1))
 
 
@@ -173,7 +176,7 @@ def main():
         original = np.stack([lanes[0][0][indices], lanes[0][1][indices]], axis=-1).astype(np.int64)
         sent = symbol_chips(chips, header_end, tie["symbol"])
         found, codeword, other = search(tie, sent, original)
-        kind = "ring bit 5 of correlator 4" if tie["kind"] == "ring" else "stuck real bit 1 of correlator 5"
+        kind = f"inverted bit 5 of ring place {RING_PLACE} of correlator 4" if tie["kind"] == "ring" else "stuck real bit 1 of correlator 5"
         if found is None:
             print(f"{NAME}: FAIL, symbol {tie['symbol']} (codeword {codeword}) has no near-tie for the {kind}")
             failed.append(tie["symbol"])
