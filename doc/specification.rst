@@ -599,7 +599,7 @@ Every frame run prints ``FIGURE loop_latency_cycles`` and ``FIGURE rx_latency_ns
      - ``reader_hold`` set on one branch while its lane keeps writing
      - the overrun flag rises, and is cleared when ``rx_enable`` rises
    * - ``+test=noisy55 +append=cck_ties``
-     - 5.5 Mb/s frame at the lowest signal-to-noise ratio at which the four-codeword rule decodes every byte, then an 11 Mb/s frame on one noise-free branch in which nine symbols rank exactly one step above another codeword of the correlators for codewords 32 to 47
+     - 5.5 Mb/s frame at the lowest signal-to-noise ratio at which the four-codeword rule decodes every byte, then an 11 Mb/s frame on one noise-free branch in which nine symbols rank 1 to 5 steps above another codeword of the correlators for codewords 32 to 47, so close that an error in a correlator's low bits decides the other one
      - the four legal codewords at 5.5 Mb/s, and the exact correlation and ranking arithmetic at a near-tie
    * - ``+test=drift +append=trim_steps``
      - 2 Mb/s frame at 12 dB whose branches 1 and 2 carry most of the signal and step their carriers by +3 and -3 kHz after the header, with antenna 0 too weak to be detected, then a 2 Mb/s frame of 200 bytes at 20 dB whose branches 2 and 3 carry most of the signal and step by +3.9 and -3.9 kHz
