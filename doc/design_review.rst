@@ -5,6 +5,7 @@ The plan of Draba-DRX was reviewed before any design work, from the requirements
 Every finding was shown with a failing case worked through the plan, and the fix or the reason for none is given with each finding as the specification now has it.
 Findings R1 to R12 come from the review of the first plan, and S1 to S5 from a second review of the fixed plan.
 E1 to E5 come from a review of the combiner's entry register (commit 3a5f7f3), made from the requirements and the change alone, with bench runs of the RTL before and after it and of a variant with the strobe-to-sum delay left at 22 cycles.
+E6 to E10 come from a review of the CCK correlator's term register (commit a9bb468), made from the requirements and the change alone, with bench runs before and after it, a cycle monitor on five bench runs (1,368 CCK symbols), and a four-state simulation of the old and new correlators side by side under random resets and restarts, which is not kept in the repository.
 A finding is serious when a frame, a register access or a sign-off check would fail, and minor when only a figure or a table of the plan was wrong.
 
 Bench runs are named by their plusarg, and flow runs by the report that shows the result.
@@ -167,3 +168,33 @@ Bench runs are named by their plusarg, and flow runs by the report that shows th
      - minor
      - The ninth pass's slack group has no combiner endpoint among its 24 failing ones, which are all CCK correlators (runs/ninth_pass.rst).
      - signoff slack group of the ninth pass
+   * - E6
+     - The term register makes the CCK loop 18 cycles (the cycle monitor read 18 in every symbol).
+       A correction still reaches the third chip of the next symbol at 5.5 and 11 Mb/s, now with 1 to 3 cycles to spare, and with 1 only after three chip spacings of 12 cycles (12 symbols of ``+test=trim_cck``).
+       The reference model applies a correction at the third chip, so a loop of 20 cycles would meet the bound and still differ from the model after three short spacings.
+     - minor
+     - The specification states the margins (section Tracking) and the loop table counts the new stage (section Loop latency).
+       The bound is unchanged.
+     - every frame run prints ``FIGURE loop_latency_cycles`` (18) and fails above 20
+   * - E7
+     - The CCK decision comes one cycle later, so a branch's own trim step reaches its NCO at the fifth chip of the next symbol instead of the fourth.
+       Tracking is not affected, but the bytes of the near-tie case change with it as well as with the trim's reset value.
+     - minor
+     - The specification states it (section Tracking), and the near-tie case was searched again with both changes in place.
+     - ``+test=noisy55 +append=cck_ties``, ``+test=trim_cck +append=trim_reach``
+   * - E8
+     - Core reset and restart at every cycle around a result: the strobes and the clear are reset, the term register and the ring have no reset but are loaded from zero by the next symbol's first chip, and the result strobe is now also masked by a restart in the cycle after the sum.
+       No stale result or strobe reaches the maximum search, and the first symbol after a reset or restart is summed from zero.
+     - none
+     - none needed
+     - ``+test=core_reset``, ``+test=rx_off``; the side-by-side simulation of the review
+   * - E9
+     - Rate changes between Barker and CCK inside a frame, 5.5 against 11 Mb/s, and scan shift into the unreset term and ring registers: the change touches neither the update, the chip index nor the step sequence, and shifted values are overwritten before a result is read.
+     - none
+     - none needed
+     - ``+test=rates_long``, ``+test=rates_short +append=align_score``, ``+test=workload``, ``+test=noisy55 +append=cck_ties``; the scan shift simulation
+   * - E10
+     - The change was made for timing, and no timing run backed it when it was reviewed.
+     - minor
+     - The tenth pass's tree stage read +0.164 ns of setup in the flow's view, against -0.202 ns at the ninth pass (runs/tenth_pass.rst).
+     - signoff slack group of the tenth pass

@@ -214,6 +214,7 @@ The trim must follow a residual of up to 5.0 kHz between a branch and the common
 The radios' 25 ppm offsets are taken out by each branch's own preamble estimate, which the verification plan accepts within 30 FREQ steps (5.0 kHz) of the branch's carrier, and the common loop removes only the weighted mean of the estimates' errors, so two equal branches whose estimates err in opposite directions each keep their whole error.
 At the reset trim shift of 7 the step is 2^-7 turn a symbol, which follows at most 7.8 kHz at 1 and 2 Mb/s and 10.7 kHz at 5.5 and 11 Mb/s.
 At a shift of 8 it followed only 3.9 kHz at 1 and 2 Mb/s, and ``+test=trim_cck +append=trim_reach`` lost 6 bytes of its 2 Mb/s frame.
+A branch's trim step from a CCK symbol reaches its NCO at the fifth chip of the next symbol, two chips after the common correction, because the trim's own correlation follows the CCK decision.
 
 Despreading and decisions
 -------------------------
