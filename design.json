@@ -89,7 +89,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=rates_long",
+      "+test=rates_long +append=trim_limit",
       "+test=rates_short +append=align_score",
       "+test=ppm",
       "+test=core_reset",

@@ -578,9 +578,10 @@ Every frame run prints ``FIGURE loop_latency_cycles`` and ``FIGURE rx_latency_ns
      - one 11 Mb/s frame of more than 1,000 payload chips, four antennas with different gains, phases, carrier offsets and deskews
      - throughput, both latencies, and the activity for full-load power.
        ``FIGURE core_cycles_per_chip`` is the count of core cycles from the first to the last payload byte over 8 chips a byte, at most 12.5
-   * - ``+test=rates_long``
-     - long preamble, frames at 1, 2, 5.5 and 11 Mb/s, deskews of 0 to 48 chips, carrier offsets up to 124 kHz
-     - acquisition, deskew, frequency estimate, every rate
+   * - ``+test=rates_long +append=trim_limit``
+     - long preamble, frames at 1, 2, 5.5 and 11 Mb/s, deskews of 0 to 48 chips, carrier offsets up to 124 kHz, then an 11 Mb/s frame of 1,000 bytes at 20 dB whose branches 2 and 3 carry most of the signal and step their carriers by -10.2 and +10.2 kHz after the header
+     - acquisition, deskew, frequency estimate, every rate, and the per-branch trim at 95 % of its reach of 10.7 kHz at 11 Mb/s, where a trim that takes CCK chips from the wrong history entry loses bytes.
+       The margin is narrow: at 9.5 kHz, or at 10.2 kHz with other noise seeds, such a trim still follows
    * - ``+test=rates_short +append=align_score``
      - short preamble, frames at 2, 5.5 and 11 Mb/s, deskews of 0 and 48 chips, then a frame in which one branch disagrees with the first at exactly 2 of 11 sync decisions
      - the short preamble and its header at 2 Mb/s, the alignment score at its boundary

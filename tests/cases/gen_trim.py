@@ -12,7 +12,7 @@ KHZ = 1e3
 
 # branches 2 and 3 carry most of the signal and step their carriers in opposite directions after each header,
 # so the common loop, which follows their weighted mean, leaves each branch's step to its own trim.
-# trim_steps is appended to drift and trim_reach to trim_cck, so every lane runs at 0 ppm.
+# trim_steps is appended to drift, trim_reach to trim_cck and trim_limit to rates_long, so every lane runs at 0 ppm.
 CASES = {
     # just below the trim's reach of one step a symbol at 1 Msymbol/s (3.9 kHz)
     "trim_steps": dict(
@@ -26,6 +26,12 @@ CASES = {
         gains=[0.3, 0.3, 0.9, 0.9], deskews=[12, 30, 0, 41],
         carriers=[70 * KHZ, -20 * KHZ, -90 * KHZ, 35 * KHZ], snr_db=20,
         steps={2: 5.0 * KHZ, 3: -5.0 * KHZ}),
+    # 95 % of the trim's reach at 11 Mb/s (10.7 kHz), where a trim that misreads some of its chips falls behind
+    "trim_limit": dict(
+        seed=70, short=True, frames=[(RATE_11, 1000)], gap=20 * US,
+        gains=[0.3, 0.3, 0.9, 0.9], deskews=[12, 30, 0, 41],
+        carriers=[70 * KHZ, -20 * KHZ, -90 * KHZ, 35 * KHZ], snr_db=20,
+        steps={2: -10.2 * KHZ, 3: 10.2 * KHZ}),
 }
 
 
