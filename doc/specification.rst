@@ -5,7 +5,7 @@ Draba-DRX is the four-antenna 802.11b receiver of an access-point baseband chip.
 Each antenna lane writes its radio's samples into its own ring of two SRAM macros.
 Each branch reads its ring at its own delay, rotates the chip by its own NCO and weights it by the conjugate of its channel gain, and the four chips are summed by maximal-ratio combining.
 The combined chip stream is despread (Barker at 1 and 2 Mb/s, CCK at 5.5 and 11 Mb/s), descrambled, checked and packed into bytes for the MAC.
-The block is one flat level, ``drx``, in IHP SG13G2, closed at 137.5 MHz (7.2727 ns) on the slow corner (1.08 V, 125 C).
+The block is one flat level, ``drx``, in IHP SG13G2, timed for 137.5 MHz (7.2727 ns) at the slow corner (1.08 V, 125 C).
 The ports, packets and registers are given in the Draba-DRX interface document.
 
 Units
@@ -343,7 +343,7 @@ The tree is timed by recovery and removal checks, and at the eighth pass its slo
      - ``scan_en`` = 1, ``test_mode`` = 1, resets inactive
 
 Every flop is a scan flop.
-Chains stay in one clock domain: eight core chains of about equal length and one chain a lane.
+Chains stay in one clock domain, with eight core chains of about equal length and one chain a lane.
 No chain ends on a synchronizer's first stage.
 
 Crossings
@@ -449,10 +449,10 @@ A region's density counts the standard cells that lie in it, and its share is th
      - 703 x 1065 um
      - 31.0 %, 55.2 %
 
-The gap stays light because lanes 1 and 2 and the core trunk pass through it and the channels' hold and tie cells spill into it.
+The gap stays light because lanes 1 and 2 and the core trunk pass through it and some of the channels' hold and tie cells are placed in it.
 The placer follows the plan only in part: it keeps the band above the gap, but spreads the branch logic of the west and east bands toward the gap, where the rotators and readers are.
-Three attempts to hold the units in their bands (hard regions, guided start positions and enforced bands) are recorded in the placement record (runs/placement_bands.rst).
-The enforced bands doubled the wirelength and lost 24 ns of setup, so the flow keeps the placer's result and the region density check stays open.
+Four attempts to hold the units in their bands (two with hard regions, one with guided start positions and one with enforced bands) are recorded in the run record Placement bands and timing-driven placement.
+The enforced bands doubled the wirelength and took setup at placement from -2.50 to -24.28 ns, so the flow keeps the placer's result and the region density check stays open.
 
 Outline estimate
 ~~~~~~~~~~~~~~~~
@@ -477,7 +477,7 @@ The Metal5 straps cross every macro and connect to its Metal4 supply pins (VDD!,
 The TopMetal1 straps are the block's supply pins.
 TopMetal2 is left to the chip, whose straps are assumed at a pitch of 150 um, and the IR analysis feeds the grid only where they cross the TopMetal1 straps.
 Static drop is at most 3 % of the supply on each rail.
-Signals are routed on Metal1 to Metal5.
+Signals are routed on Metal2 to Metal5.
 
 Freeze
 ------
@@ -605,7 +605,7 @@ Every frame run prints ``FIGURE loop_latency_cycles`` and ``FIGURE rx_latency_ns
      - the four legal codewords at 5.5 Mb/s, and the exact correlation and ranking arithmetic at a near-tie
    * - ``+test=drift +append=trim_steps``
      - 2 Mb/s frame at 12 dB whose branches 1 and 2 carry most of the signal and step their carriers by +3 and -3 kHz after the header, with antenna 0 too weak to be detected, then a 2 Mb/s frame of 200 bytes at 20 dB whose branches 2 and 3 carry most of the signal and step by +3.9 and -3.9 kHz
-     - the per-branch phase trim, close to its reach at 2 Mb/s, and a branch that never finishes its search is left out of the combining and the trailer
+     - the per-branch phase trim at half its reach at 2 Mb/s, and a branch that never finishes its search is left out of the combining and the trailer
    * - ``+test=trim_cck +append=trim_reach``
      - 11 Mb/s frame at 12 dB whose branches 1 and 2 carry most of the signal and step their carriers by +3 and -3 kHz after the header, then an 11 Mb/s frame of 600 bytes and a 2 Mb/s frame of 300 bytes at 20 dB whose branches 2 and 3 step by +5.0 and -5.0 kHz
      - the per-branch phase trim on CCK symbols, and the largest residual that the trim must follow at both symbol rates
@@ -637,4 +637,4 @@ The project's own scripts check what the sign-off command does not measure.
      - the placed block and the flow's settings against the section Floorplan: utilization of about 53 %, the 3:2 outline with the long side south, macro columns and orientations, keep-outs, pin edges and order, no signal above Metal5, scan chains by count and domain.
        It runs in CI after global placement.
 
-The sign-off command checks the rest: the bench on the RTL and the netlists with coverage and mutants, equivalence, crossings, timing in both modes at the slow and fast corners, electrical rules, the power grid and static IR drop, DRC and LVS.
+The sign-off command checks the rest, which is the bench on the RTL and the netlists with coverage and mutants, equivalence, crossings, timing in both modes at the slow and fast corners, electrical rules, the power grid and static IR drop, DRC and LVS.

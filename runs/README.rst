@@ -3,7 +3,8 @@ Runs
 
 Every run that decided something, with the commit of its RTL and flow.
 The bench and mutant figures are in `bench <bench.rst>`_ (commit d7f512a).
-WNS and TNS are core setup at the slow corner in ``func``: with placement parasitics and ideal clocks up to the placement, propagated clocks from the clock tree on, and signoff's extraction for the routed run.
+WNS and TNS are core setup at the slow corner in ``func``.
+Up to the placement they use placement parasitics and ideal clocks, from the clock tree on propagated clocks, and for routed runs signoff's extraction.
 
 .. list-table::
    :header-rows: 1

@@ -19,7 +19,7 @@ The outline hook, with a growth allowance of 26%, made a die of 2735.04 x 1821.9
 The flow's repair ended at -0.268 ns after the tree (against -0.573 ns in the clean rebuild) and -0.377 ns at global route.
 Detailed routing took 2,519 s and the post-route antenna repair another full routing pass of about 50 minutes.
 The run was stopped after routing. Its routed database, extracted with the kit's rules at nominal RC in the first ECO attempt below, read setup -0.026 ns (2 endpoints), hold +0.031 ns, two slew misses (2.57 ns against 2.51 at the inputs of one ``o21ai``) and three read-data flop outputs at 310 fF.
-Its global placement is the baseline of the placement record (runs/placement_bands.rst).
+Its global placement is the baseline of the placement record (run record Placement bands and timing-driven placement).
 
 Eighth pass (flow of commit 7e34f52)
 ------------------------------------

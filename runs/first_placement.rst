@@ -48,6 +48,7 @@ The worst paths were broadcasts (``u_combiner.chip_valid``, ``u_rx_control.resta
 
 After one repair pass the core WNS is -0.342 ns (4.7% of the period) with 170 failing endpoints, and every lane clock and crossing bound is met.
 The remaining recovery misses are the core reset's fanout tree, still built of ``sg13g2_buf_1`` after repair, so the reset net needs its own buffer tree before the clock tree stage.
+
 Gray buses
 ----------
 

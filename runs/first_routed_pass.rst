@@ -108,7 +108,7 @@ Each failing class, its cause and the change made for the next run:
      - the core reset and broadcasts reached their loads through ``sg13g2_buf_1`` chains ten deep; ``mac_cfg_ready`` was gated by the far end of the reset tree; the area-mapped adders were ripple chains; the flow's repair chased false 5 ns bounds on every core path (see below); no global-route repair
      - speed mapping, gain buffering before placement and early sizing, the ready taken from the synchronizer, scan_en untimed in the flow (52aa959); crossing exceptions read again after the scan swap (5f81952); reset bounds on both synchronizer flops (e67e6db)
 
-The flow's repair was chasing false limits.
+The flow's repair worked against false limits.
 ``scan_replace`` at the floorplan replaces every flop, and each exception lost the replaced flops from its ``-to`` list, so that the 5 ns crossing bounds became ``set_max_delay -from [get_clocks core]`` alone, a bound on every path of the clock, and each hold false path covered the whole clock.
 The post-tree repair then stopped at -3.97 ns on ``mac_cfg_data`` to ``u_config.status_data``, a path that has 0.28 ns of slack under the project's own constraints.
 ``scripts/check_exceptions.py`` now fails a flow SDC in which a bound has lost its endpoints, and ``make place`` runs it.

@@ -166,7 +166,7 @@ In both signoff's extraction and the flow's, the load ``_188307_/A`` hangs on a 
     ...
     8 *206858:A *109481:52 23.4144
 
-The project's own timing scripts (Gray buses, clock trees, macro-input hold) stop on the same net, since they refuse a database with a driven net that is not fully annotated.
+The project's own timing scripts (Gray buses, clock trees, macro-input hold, power) stop on the same net, since they refuse a database with a driven net that is not fully annotated.
 The routed DEF shows the layout connected: the Metal2 segment to ``_188307_/A`` starts at (940.80, 1396.50) um, where two other Metal2 segments of the net and a Via2 meet, and signoff's LVS and routing groups pass.
 So the gap is in the extraction's reading of that junction, and the row ``drx:parasitics`` in signoff/pending says so with the reason marked ``tool:``.
 
