@@ -17,7 +17,7 @@ Pins
 Every signal pin is a Metal4 rectangle of 0.3 x 1.0 um on the die edge, 4.8 um from its neighbours.
 The radios' pins face the south edge and the MAC's the north edge.
 The east and west edges carry no pins, because the macro columns are flush with them.
-The table gives the pin centres from the die's west edge (ninth pass, unchanged since 73a2f20), and the LEF gives every pin.
+The table gives the pin centres from the die's west edge (tenth pass, from the committed LEF), and the LEF gives every pin.
 
 .. list-table::
    :header-rows: 1
@@ -26,28 +26,28 @@ The table gives the pin centres from the die's west edge (ninth pass, unchanged 
      - x (um)
      - Ports, west to east
    * - south
-     - 850.08 to 902.88
+     - 850.56 to 903.36
      - ``ant0_rst_n``, ``ant0_scan_in``, ``ant0_data[0:3]``, ``ant0_clk``, ``ant0_data[4:7]``, ``ant0_scan_out``
    * - south
-     - 1177.44 to 1230.24
+     - 1178.88 to 1231.68
      - the same for lane 1
    * - south
-     - 1504.80 to 1557.60
+     - 1506.72 to 1559.52
      - the same for lane 2
    * - south
-     - 1832.16 to 1884.96
+     - 1835.04 to 1887.84
      - the same for lane 3
    * - north
-     - 1117.44 to 1165.44
+     - 1119.36 to 1167.36
      - ``mac_rx_data[0:7]``, ``mac_rx_valid``, ``mac_rx_first``, ``mac_rx_last``
    * - north
-     - 1362.72 to 1367.52
+     - 1364.64 to 1369.44
      - ``core_rst_n``, ``core_clk``
    * - north
-     - 1567.68 to 1610.88
+     - 1569.12 to 1612.32
      - ``mac_cfg_data[0:7]``, ``mac_cfg_valid``, ``mac_cfg_ready``
    * - north
-     - 2618.40 to 2700.00
+     - 2621.76 to 2703.36
      - ``scan_en``, ``test_mode``, ``core_scan_in[0:7]``, ``core_scan_out[0:7]``
 
 The lane groups keep the antenna order of the pad ring, so the chip's lane routes need not cross.
