@@ -7,9 +7,8 @@ Signals are routed on Metal2 to Metal5 and the signal pins are on Metal4.
 The supply pins are on TopMetal1, and TopMetal2 is left to the chip.
 The eight ``RM_IHPSG13_2P_256x32_c2_bm_bist`` macros stand in two columns along the west and east edges.
 
-Figures marked (ninth pass) come from the routed database of the ninth pass, a ``make signoff`` from a clean clone of commit d9a32cd, whose views are the committed ones.
-Figures marked (73a2f20) were measured on the routed database of commit 73a2f20, with the flow's one SPEF at every corner, and were not measured again.
-Both databases have a die of 2735.04 x 1821.96 um.
+Figures marked (final run) come from the routed database of the final run, a ``make signoff`` from a clean clone of commit f23e347, whose views are the committed ones, with a die of 2738.40 x 1825.74 um.
+Figures marked (73a2f20) were measured on the routed database of commit 73a2f20, whose die was 2735.04 x 1821.96 um, and were not measured again.
 
 Pins
 ----
@@ -17,7 +16,7 @@ Pins
 Every signal pin is a Metal4 rectangle of 0.3 x 1.0 um on the die edge, 4.8 um from its neighbours.
 The radios' pins face the south edge and the MAC's the north edge.
 The east and west edges carry no pins, because the macro columns are flush with them.
-The table gives the pin centres from the die's west edge (tenth pass, from the committed LEF), and the LEF gives every pin.
+The table gives the pin centres from the die's west edge (final run, from the committed LEF), and the LEF gives every pin.
 
 .. list-table::
    :header-rows: 1
@@ -58,19 +57,18 @@ Supplies
 
 The block has one supply, VDD, and one ground, VSS.
 Its supply pins are the vertical TopMetal1 straps of its grid, 2.2 um wide and running the height of the core.
-There are 36 pairs at a pitch of 75.6 um, with VSS at x = 22.58 um and VDD 6.2 um east of it in the first pair (ninth pass, unchanged since 73a2f20).
+There are 36 pairs at a pitch of 75.6 um, with VSS at x = 22.58 um and VDD 6.2 um east of it in the first pair (final run, unchanged since 73a2f20).
 Inside the block, horizontal Metal5 straps cross every macro and connect to the macros' Metal4 supply pins, and Metal1 rails feed the standard cells.
 The macros' VDD! and VDDARRAY! are both on VDD.
 
 The chip's TopMetal2 grid connects to the TopMetal1 straps wherever the two cross.
 The specification assumes chip straps at a pitch of 150 um, and limits the static IR drop to 3 % of the supply on each rail, from the chip's supply pads to the cells.
 The sign-off IR check of the block feeds each net only at the 432 points where such chip straps would cross its TopMetal1 straps, so its figure is the drop inside the block alone.
-The block takes 0.13 % on VDD (1.52 mV) and 0.13 % on VSS (1.59 mV) of the 3 % (ninth pass, runs/ninth_pass.rst).
+The block takes 0.16 % on VDD (1.94 mV) and 0.12 % on VSS (1.44 mV) of the 3 % (final run).
 The chip's grid, its vias to the TopMetal1 straps and the pads take the rest.
 
-At full load the block takes 176.3 mW at the typical corner, 169.6 mW in the standard cells and 6.6 mW in the macros, or about 147 mA from 1.20 V (73a2f20, activity of the testbench's ``+test=workload`` run on the netlist).
-With receive off and every clock running, the standard cells take 3.2 mW, 1.9 % of their full-load power.
-The power script did not run on the ninth pass, because it stops on a net whose extraction is incomplete (signoff/pending, ``drx:parasitics``).
+At full load the block takes 174.0 mW at the typical corner, 167.4 mW in the standard cells and 6.6 mW in the macros, or about 145 mA from 1.20 V (final run, own power script, activity of the testbench's ``+test=workload`` run on the routed netlist; signoff's power group reads 174.3 mW).
+With receive off and every clock running, the standard cells take 3.1 mW, 1.9 % of their full-load power (final run).
 
 Clocks
 ------
@@ -94,7 +92,7 @@ Clocks
 The block's timing allows a setup uncertainty of 0.22 ns on ``core_clk`` and 0.6 ns on the lane clocks, and a hold uncertainty of 0.05 ns.
 Jitter of the clocks at the pins must fit within these.
 Each clock enters a root clock gate placed within 50 um of its pin, and the block's own trees distribute it.
-At the slow corner the core tree's insertion delay is 1.58 to 2.17 ns and each lane tree's 0.92 to 1.38 ns, derates included (ninth pass, from its slow timing model).
+At the slow corner the core tree's insertion delay is 1.60 to 2.17 ns and each lane tree's 0.92 to 1.26 ns, derates included (final run, from its slow timing model).
 
 The radios keep their clocks running while the chip transmits, and the block then holds its receive chain off at its own root gates.
 
@@ -141,7 +139,7 @@ Modes and scan
 In test mode every root gate is open, every reset synchronizer passes its port straight through and both ports of every macro are disabled.
 The resets are held high during shift, so shifting never resets a domain.
 Every flop is a scan flop, and each chain stays in one clock domain.
-The chains below were traced through the placed netlist and shifted through in the routed one (ninth pass), 12 chains of 12,365 flops in all.
+The chains below were traced through the placed netlist and shifted through in the routed one (final run), 12 chains of 12,664 flops in all.
 
 .. list-table::
    :header-rows: 1
@@ -151,7 +149,7 @@ The chains below were traced through the placed netlist and shifted through in t
      - Flops
    * - ``core_scan_in[i]`` to ``core_scan_out[i]``, i = 0 to 7
      - ``core_clk``
-     - 1,492 each, except 1,493 on chains 0 and 5 and 1,491 on chain 6
+     - 1,528 to 1,531 (1,530 on chains 0, 4 and 6, 1,531 on chain 2, 1,528 on chain 3, 1,529 on the others)
    * - ``antN_scan_in`` to ``antN_scan_out``, N = 0 to 3
      - ``antN_clk``
      - 107 each
@@ -256,8 +254,7 @@ Both modes' constraints carry the exceptions below, and the cell and net delays 
 The eight Gray pointer buses are also checked apart, each at most 5.0 ns with its nine bits within 1.5 ns of each other.
 The worst bus is the write pointer of lane 3, with 1.098 ns and a spread of 0.787 ns at the slow corner and 0.455 ns and 0.323 ns at the fast corner (73a2f20).
 These figures are estimates, because both corners read the flow's one nominal extraction.
-With each corner's own extraction (``make parasitics``) the worst bus read 1.161 ns with a spread of 0.847 ns at the slow corner (73a2f20).
-The Gray-bus script did not run on the ninth pass, for the same reason as the power script.
+With each corner's own extraction (``make parasitics``) the worst bus read 1.161 ns with a spread of 0.847 ns at the slow corner (73a2f20), and 0.754 ns with a spread of 0.447 ns over all eight buses at slow and fast in the final run.
 
 Timing model
 ------------
@@ -272,7 +269,7 @@ It does not cover:
 - a hold or removal check on the reset ports, since their assertion is asynchronous,
 - the driving cells of the constraints, which are left out so that no clock arc counts the driver of its own port.
 
-These contents were read from the ninth pass's slow model.
+These contents were read from the final run's slow model.
 
 Hand-off views
 --------------

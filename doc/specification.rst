@@ -416,8 +416,8 @@ At about 26 um2 a placed cell, the four branches (20,400 cells) alone would fill
 The branch logic is therefore split by how closely it is tied to the macros.
 The matched filters and early-late loops take the read data one register stage later and sit in the band above their own column.
 
-The outline that was built is 2735.04 x 1821.96 um (see Outline estimate), so each region is larger than planned.
-The table gives the plan for the 2150 x 1430 um outline beside the built regions and what the placer made of them in the ninth pass (``scripts/region_density.tcl`` on the routed database, runs/ninth_pass.rst).
+The outline that was built is 2738.40 x 1825.74 um (see Outline estimate), so each region is larger than planned.
+The table gives the plan for the 2150 x 1430 um outline beside the built regions and what the placer made of them in the final run (``scripts/region_density.tcl`` on the routed database, run record Tenth pass, clean-clone sign-off).
 A region's density counts the standard cells that lie in it, and its share is the part of its planned units' cells that lie inside it.
 
 .. list-table::
@@ -431,23 +431,23 @@ A region's density counts the standard cells that lie in it, and its share is th
    * - gap between the columns
      - lane capture, four readers, Gray synchronizers, rotators 0 and 3
      - 744 x 730 um, 8,200, 40 %
-     - 1309 x 734 um
-     - 42.0 %, 70.0 %
+     - 1313 x 734 um
+     - 41.5 %, 69.2 %
    * - band above the gap
      - rotators 1 and 2, combiner, CCK bank, maximum search, phase loop
      - 744 x 700 um, 11,100, 55 %
-     - 1309 x 1065 um
-     - 56.6 %, 80.9 %
+     - 1313 x 1069 um
+     - 54.4 %, 76.7 %
    * - band above the west column
      - matched filters and early-late loops 0 and 1, despreader, PLCP, byte stream
      - 703 x 700 um, 7,300, 39 %
-     - 703 x 1065 um
-     - 31.4 %, 46.2 %
+     - 703 x 1069 um
+     - 31.8 %, 53.8 %
    * - band above the east column
      - matched filters and early-late loops 2 and 3, configuration, receive control
      - 703 x 700 um, 6,300, 33 %
-     - 703 x 1065 um
-     - 31.0 %, 55.2 %
+     - 703 x 1069 um
+     - 34.5 %, 54.0 %
 
 The gap stays light because lanes 1 and 2 and the core trunk pass through it and some of the channels' hold and tie cells are placed in it.
 The placer follows the plan only in part: it keeps the band above the gap, but spreads the branch logic of the west and east bands toward the gap, where the rotators and readers are.
@@ -465,9 +465,10 @@ With the macros' 0.770 mm2, a utilization of 53 % needs a core of 3.04 to 3.11 m
 The two columns then leave a gap of 744 um, and the bands above them are 700 um tall.
 The first placed netlist replaces this estimate.
 With the corrected size, the flow's outline hook sized the first placement at 2617.92 x 1746.36 um, which leaves a gap of 1,192 um between the columns and bands 989 um tall.
-The outline hook now sizes the die from the synthesized area of the scan flops and other cells (1.445 mm2 in the ninth pass), the macros and a growth allowance of 26 % for the trees and repairs, at a utilization of 53 %.
-That gives 2735.04 x 1821.96 um (4.983 mm2, against the outline goal of 5.01 mm2), with a gap of 1309 um between the columns and bands 1065 um tall.
-The routed utilization is 50.88 % (ninth pass, ``scripts/utilization.tcl``).
+The outline hook now sizes the die from the synthesized area of the scan flops and other cells (1.456 mm2 in the final run), the macros and a growth allowance of 26 % for the trees and repairs, at a utilization of 53 %.
+The die area goal of the sign-off limits is 5.01 mm2, and the hook removes rows while the die would exceed it.
+In the final run that gives 2738.40 x 1825.74 um (5.000 mm2), with a gap of 1313 um between the columns and bands 1069 um tall, where the netlist alone asked for 2742.24 x 1829.52 um.
+The routed utilization is 50.75 % (final run, ``scripts/utilization.tcl``).
 
 Power grid
 ~~~~~~~~~~

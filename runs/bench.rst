@@ -56,3 +56,26 @@ The clean-clone rehearsal of ``.ci/run`` on commit 266dd78 (the frozen RTL of 52
    figures: bench_core_cycles_per_chip=12.5 bench_loop_latency_cycles=16 bench_rx_latency_ns=511.7
 
 The worst receive latency reads 511.7 ns, as in the whole run on 2753cde, against 582.0 ns on d7f512a. The bench changed in between (2753cde merged its overrun runs), and the cause of the difference was not traced. The RTL change for ``mac_cfg_ready`` leaves every cycle as it was.
+
+Correlator term register and trim cases
+---------------------------------------
+
+The correlator's term register (a9bb468) and the trim's reset shift of 7 (d70f9a7) changed what the bench sees, and the tenth pass's signoff read it on 10f654a:
+
+.. code-block:: text
+
+   PASS  bench        19 of 19 items passed, 34 s
+   PASS  coverage     3 of 3 items passed, 193 s
+   OPEN  mutants      1 of 2 items passed, 1463 s
+           fail all: 80 % (at least 85), 24 of 30 caught (3 others proved equivalent)
+   figures: bench_core_cycles_per_chip=12.5 bench_loop_latency_cycles=18 bench_rx_latency_ns=533.5
+
+The loop reads 18 cycles for the term register, and the receive latency 533.5 ns, one core cycle more than 526.2 ns.
+The near-tie CCK case was searched again, because the branch weights at its ties follow the trim, and the ring mutant now sits at the place that takes the sum and gives the result, so the model's ring flips add one after the last chip (3481716).
+Both correlator low-bit mutants are caught by it.
+The trim reach run, which failed at the reset shift of 8, passes at 7.
+At 7 the trim follows more than the bench's steps of 5.0 kHz, so three weakened-trim mutants survived the draw of the new RTL (23 of 30).
+The trim limit case (36731a7, appended to ``+test=rates_long``) steps branches 2 and 3 by -10.2 and +10.2 kHz at 11 Mb/s, 95 % of the trim's reach, and catches the CCK history-index mutant (24 of 30).
+It does so only near the reach, since at 9.5 kHz, or at 10.2 kHz with two other noise seeds, that mutant still follows.
+The Barker sign-position mutant of branch 2 leaves the trim about a tenth of its gain and still follows steps up to 7.2 kHz at 2 Mb/s at 12 dB, and was caught only near 10 dB, where the unmutated design itself misses some seeds, so no case was added for it.
+The Barker last-sign mutant of branch 3 toggles its register every cycle, and the trim reads it back at its right value, because the Barker decision always comes five cycles after the symbol's end, so the bench logs with and without it were equal line for line in the three trim runs.
