@@ -14,7 +14,7 @@ KHZ = 1e3
 # so the common loop, which follows their weighted mean, leaves each branch's step to its own trim.
 # trim_steps is appended to drift, trim_reach to trim_cck and trim_limit to rates_long, so every lane runs at 0 ppm.
 CASES = {
-    # just below the trim's reach of one step a symbol at 1 Msymbol/s (3.9 kHz)
+    # half the trim's reach of one step a symbol at 1 Msymbol/s (3.9 of 7.8 kHz)
     "trim_steps": dict(
         seed=61, short=True, frames=[(RATE_2, 200)], gap=20 * US,
         gains=[0.3, 0.3, 0.9, 0.9], deskews=[12, 30, 0, 41],
