@@ -153,3 +153,21 @@ Up to the placement they use placement parasitics and ideal clocks, from the clo
      - 0
      - six of nine decks without an item; three had not ended when the machine and the database were lost
      - 50.88% utilization, 235 read-data flops on ``sg13g2_sdfrbpq_2``
+   * - `tenth pass <tenth_pass.rst>`_, clean clone, ``make signoff``
+     - 01fca92
+     - ECO stage, GDS, ``signoff run --record`` (FAIL on the rebuilt views only, mutants open)
+     - +0.11507
+     - 0
+     - +0.0433
+     - 0
+     - 0 (862 rules)
+     - 50.75% utilization, die 2738.40 x 1825.74 um, wire 4.39 m
+   * - `final run <tenth_pass.rst>`_, clean clone, ``make signoff``
+     - f23e347
+     - ECO stage, GDS, ``signoff run --record`` (OPEN, mutants only)
+     - +0.11507
+     - 0
+     - +0.0433
+     - 0
+     - 0 (862 rules)
+     - database equal to the tenth pass's

@@ -153,3 +153,43 @@ The own scripts ran in the same ``make signoff``, on the run's database with eac
      - PASS, GDS, LEF, three Liberty views and the ``func`` constraints at slow (setup +0.115 ns, hold +0.146 ns)
 
 Signoff's parasitics group passes, and a reading of the flow's slow SPEF for pin nodes without a resistor path to the rest of their net (a scratch script, not kept in the project) found none, so the ninth pass's open node did not come back with this route.
+
+Final run
+---------
+
+The tenth pass's LEF and Liberty were committed (f23e347), so that a rebuild of the same design meets signoff's rebuilt group, and ``make signoff`` ran again from a clean clone of f23e347 with ``build`` empty, from 08:29.
+The clone was moved forward to 49abe7c before its signoff command began (signoff/pending and the integration notes only).
+Its placed, clock-tree and final databases equal the tenth pass's byte for byte (``cmp`` of ``3_place.odb``, ``4_cts.odb``, ``5_3_fillcell.odb`` and ``6_final.odb``), and every signoff item other than rebuilt reads the same:
+
+.. code-block:: text
+
+   PASS  rebuilt      4 of 4 items passed, 0 s
+   PASS  slack        36 of 36 items passed, 238 s
+   PASS  drc          3 of 3 items passed, 3460 s
+   OPEN  mutants      1 of 2 items passed, 1573 s
+           fail all: 80 % (at least 85), 24 of 30 caught (3 others proved equivalent)
+   figures: ... setup_slack_ns=0.11507 hold_slack_ns=0.0432
+   SIGNOFF OPEN drx (not signed off): 29 passed; open: mutants; not applicable: frozen, levels, faults, record
+
+runs/signoff.csv is this run's record.
+Its own scripts, in the same command, read the same figures as the tenth pass's (the table above): every script passes but region density, so ``make signoff`` exits with status 2 from the own-script step, whose miss stands in signoff/pending.
+``make path-causes`` lists the worst setup paths at slow with signoff's extraction:
+
+.. code-block:: text
+
+    slack_ns cell_ns wire_ns levels   fo path_um span_um  startpoint -> endpoint
+      0.1151  6.457  0.036     25    4     705     487  u_phase_loop.corr_phase[1] -> g_branch[3].u_rotator.theta[23]
+      0.1163  6.295  0.090     23    8     558     486  u_ring2.rd_data[41] -> g_branch[2].u_barker_mf.running_i[23]
+      0.1539  6.416  0.025     44    5     859     229  g_branch[0].u_rotator.multiplier_a[1] -> g_branch[0].u_rotator.product_high[6]
+      0.2720  6.255  0.091     30    6    1438    1179  g_correlator[4].u_cck_correlator.ring_q[134] -> g_correlator[4].u_cck_correlator.result_q[16]
+
+The correlators' worst path now has 0.272 ns to spare, against -0.464 ns at the ninth pass.
+
+What failed or went unchecked
+-----------------------------
+
+- The mutant bar is missed, 24 of 30 against 26, after three attempts at the survivors (the near-tie CCK case, the trim steps and reach cases, the trim limit case); the six survivors and their causes stand in signoff/pending.
+- The region density script fails as before, and no way of holding the bands beyond the four recorded earlier was tried.
+- The flow's own view at global route was about 1.3 ns worse than after the tree, in the rotators and matched filters beside the macro columns; the cause of that gap was not traced, since the repairs after it closed setup.
+- The stage times are not comparable with the ninth pass's beyond their order, since the machine was replaced between the two.
+- ``signoff run --release`` was not run, because the block is not signed off.
