@@ -166,7 +166,7 @@ Bench runs are named by their plusarg, and flow runs by the report that shows th
    * - E5
      - The change was made for timing, and no timing run backed it when it was reviewed.
      - minor
-     - The ninth pass's slack group has no combiner endpoint among its 24 failing ones, which are all CCK correlators (runs/ninth_pass.rst).
+     - The ninth pass's slack group has no combiner endpoint among its 24 failing ones, which are all CCK correlators (run record Ninth pass, clean-clone sign-off, section Setup).
      - signoff slack group of the ninth pass
    * - E6
      - The term register makes the CCK loop 18 cycles (the cycle monitor read 18 in every symbol).
@@ -196,5 +196,5 @@ Bench runs are named by their plusarg, and flow runs by the report that shows th
    * - E10
      - The change was made for timing, and no timing run backed it when it was reviewed.
      - minor
-     - The tenth pass's tree stage read +0.164 ns of setup in the flow's view, against -0.202 ns at the ninth pass (runs/tenth_pass.rst).
+     - The tenth pass's tree stage read +0.164 ns of setup in the flow's view, against -0.202 ns at the ninth pass, and its signoff read +0.11507 ns, with the correlators' worst path at +0.272 ns (run record Tenth pass, clean-clone sign-off).
      - signoff slack group of the tenth pass
