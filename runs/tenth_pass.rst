@@ -27,14 +27,14 @@ Causes and fixes
      - with the term registers the hook sized the die at 2742.24 x 1829.52 um (5,016,949 um2)
 
 The term register was reviewed from the requirements and the change alone (design review, rows E6 to E10).
-The first start of this pass, from fad8f38 at 06:50, was stopped at placement when the floorplan log showed the oversized die, and the clone restarted from 01fca92 at 07:02 with ``build`` emptied.
+The first start of this pass, from a clean clone of fad8f38 at 06:50, was stopped at placement when the floorplan log showed the oversized die, and the same clone was moved forward to 01fca92 and started again at 07:02 with ``build`` emptied.
 The die is now 2738.40 x 1825.74 um (4,999,606 um2).
 
 Flow
 ----
 
 The flow reached GDS at 08:19 and the views at 08:23.
-Synthesis, whose input changed by a few hundred registers, took 2 min 54 s against 7 min 33 s in the ninth pass, so this machine is faster and part of every difference below is the machine's.
+Synthesis, whose input changed by a few hundred registers, took 3 min 3 s against 7 min 33 s in the ninth pass, so this machine is faster and part of every difference below is the machine's.
 
 .. list-table::
    :header-rows: 1
