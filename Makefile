@@ -25,8 +25,8 @@ OPENROAD_RUN = $(OPENROAD) -exit -no_init -threads $(NUM_CORES)
 # stage inputs
 SYNTH_INPUTS = $(ROOT)/flow/config.mk $(ROOT)/constraints/func.sdc $(sort $(wildcard $(RTL_DIR)/*.sv))
 FLOORPLAN_INPUTS = $(addprefix $(HOOKS)/,outline.tcl scan_replace.tcl pins.tcl floorplan.tcl clock_roots.tcl pdn.tcl tracks.tcl fastroute.tcl)
-PLACE_INPUTS = $(addprefix $(HOOKS)/,channels.tcl ties.tcl scan_stitch.tcl buffering.tcl supplies.tcl)
-CTS_INPUTS = $(addprefix $(HOOKS)/,cts.tcl post_cts.tcl)
+PLACE_INPUTS = $(addprefix $(HOOKS)/,channels.tcl ties.tcl scan_stitch.tcl buffering.tcl net_span.tcl supplies.tcl)
+CTS_INPUTS = $(addprefix $(HOOKS)/,cts.tcl post_cts.tcl net_span.tcl)
 ROUTE_INPUTS = $(addprefix $(HOOKS)/,fastroute.tcl rails.tcl route_repair.tcl sram_inputs.tcl antennas.tcl antenna_margin.tcl)
 FINISH_INPUTS = $(ROOT)/flow/config.mk
 

@@ -1,15 +1,16 @@
-# utilization of the core, run in openroad with DATABASE set (UTILIZATION_PCT to tighten)
 set check_name UTILIZATION
 source [file join [file dirname [file normalize [info script]]] corner_session.tcl]
+
+# window around the 53 % target, with room below it for the last repairs
 set limit_pct [limit UTILIZATION_PCT 53.0]
+set floor_pct [limit UTILIZATION_FLOOR_PCT 52.0 min]
 
 require_database
 read_db $::env(DATABASE)
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 
-# areas
-# Fill and decap cells are left out, since they only cover the rows that the placement left empty.
+# areas without fill and decap
 set cells 0.0
 set cell_count 0
 set macros 0.0
@@ -37,16 +38,14 @@ if {$macro_count != 8} {
   fail_early "$macro_count macros found, 8 expected"
 }
 
-# The specification's utilization is the cells and macros over the core. The cells' share of
-# the core outside the macros is printed beside it.
 set utilization [expr {100.0 * ($cells + $macros) / $core_area}]
 set free_share [expr {100.0 * $cells / ($core_area - $macros)}]
 puts [format "core %.2f x %.2f um, %.0f um2" [expr {double([$core dx]) / $micron}] [expr {double([$core dy]) / $micron}] $core_area]
 puts [format "standard cells %d, %.0f um2 (fill and decap left out)" $cell_count $cells]
 puts [format "macros %d, %.0f um2" $macro_count $macros]
 puts [format "standard cells over the core outside the macros %.1f %%" $free_share]
-set figures [format "cells and macros %.2f %% of the core (limit %.1f %%)" $utilization $limit_pct]
-if {$utilization > $limit_pct} {
+set figures [format "cells and macros %.2f %% of the core (window %.1f to %.1f %%)" $utilization $floor_pct $limit_pct]
+if {$utilization > $limit_pct || $utilization < $floor_pct} {
   puts "UTILIZATION FAIL: $figures"
   exit 1
 }

@@ -4,9 +4,7 @@ source [file join [file dirname [info script]] route_repair.tcl]
 source [file join [file dirname [info script]] sram_inputs.tcl]
 
 # antenna diodes at the macros
-# the SRAM abstract carries no antenna values, so check_antennas can pass nets that cross a macro edge while
-# the layout breaks the rule. a diode goes beside every driven macro input and beside every gate that a
-# macro output drives, before global routing.
+# the SRAM abstract has no antenna values, so check_antennas passes nets across a macro edge that break the rule
 set block [ord::get_db_block]
 
 proc add_diode {name net x y} {

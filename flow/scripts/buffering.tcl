@@ -1,21 +1,15 @@
 # buffers sized to their loads from the start
-# The flow's fanout repair splits a large net into trees of the smallest buffer (sg13g2_buf_1), ten deep
-# on the synchronized core reset, and timing repair cannot recover them later. Early sizing gives each
-# new buffer and gate a drive that matches its load.
+# fanout repair otherwise builds deep trees of sg13g2_buf_1 that timing repair cannot recover later
 set_opt_config -set_early_sizing_cap_ratio $::env(DRX_SIZING_RATIO) -set_early_buffer_sizing_cap_ratio $::env(DRX_SIZING_RATIO)
 
 # repair may resize across footprints
-# the platform holds placement and tree repair to cells of the same footprint, and every drive strength here has
-# its own, so repair could neither upsize a gate nor a buffer it had placed (a chain of sg13g2_buf_1 took 2.3 ns
-# on the combiner's state fanout at the eighth pass). the rows are half empty, so legalization has room.
+# every drive strength in the kit has a footprint of its own, so the platform's setting would forbid any upsizing
 set ::env(MATCH_CELL_FOOTPRINT) 0
 
 # read-data registers with far loads
-# a register beside its macro's read port drove up to 700 um of wire to the branch logic, 310 to 380 fF once
-# routed against the 300 fF that sg13g2_sdfrbpq_1 allows, while global routing had estimated it under the
-# repair target. such registers get the stronger flop (600 fF).
+# global routing underestimates these nets, which exceed the 300 fF of sg13g2_sdfrbpq_1 once routed
+source [file join [file dirname [info script]] net_span.tcl]
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 set stronger [[ord::get_db] findMaster sg13g2_sdfrbpq_2]
 set upsized 0
 foreach inst [$block getInsts] {
@@ -36,17 +30,7 @@ foreach inst [$block getInsts] {
   if {!$from_macro} {
     continue
   }
-  set xs {}
-  set ys {}
-  foreach iterm [$output getITerms] {
-    lassign [$iterm getAvgXY] found x y
-    lappend xs $x
-    lappend ys $y
-  }
-  set xs [lsort -integer $xs]
-  set ys [lsort -integer $ys]
-  set span [expr {([lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]) / double($dbu)}]
-  if {$span > 300.0} {
+  if {[net_span $output] > 300.0} {
     $inst swapMaster $stronger
     incr upsized
   }

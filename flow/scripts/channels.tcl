@@ -1,7 +1,5 @@
 # read-data cells into the channels
-# every cell that an SRAM output drives directly is moved beside that output, on the channel side of its
-# macro, right after global placement. left to the placer, ring 2's read-data flops sat above its upper macro,
-# and their nets crossed that macro where Metal2 to Metal4 are blocked, which overflowed global routing.
+# a read-data cell left above its macro has nets across the macro, where Metal2 to Metal4 are blocked
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set clearance [expr {8 * $dbu}]

@@ -1,5 +1,4 @@
-# root clock gates
-# each root gate stands in the row next to its clock pin, so the gated and ungated trees start within a few microns of the pin.
+# root gates in the row next to their clock pins
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]

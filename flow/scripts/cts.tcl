@@ -14,9 +14,7 @@ foreach inst [$block getInsts] {
   }
 }
 
-# a buffer at each root gate's output
-# the gate (sg13g2_slgcp_1) drove the 860 um to the core tree's first buffer itself, with 0.9 ns of slew and 1.1 ns
-# of delay up to that buffer's output. with a sg13g2_buf_16 beside it the core insertion fell from 2.92 to 2.42 ns.
+# a strong buffer at each root gate's output, because sg13g2_slgcp_1 cannot drive the trunk to the first tree buffer
 foreach inst [$block getInsts] {
   if {![string match sg13g2_slgcp_* [[$inst getMaster] getName]]} {
     continue
@@ -37,8 +35,8 @@ foreach inst [$block getInsts] {
 }
 
 # macro clock pins off the tree builder
-# the tree builder would give the SRAMs a macro tree of their own with a different insertion delay.
-# their clock pins are taken off here and joined to the nearest leaf of the register tree after it is built.
+# the builder would give the SRAMs a tree of their own with another insertion delay, so their clock pins join
+# the register tree after it is built
 set ::macro_clock_pins {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {

@@ -1,6 +1,3 @@
-# timing and electrical ECO on the routed database
-# the flow's last repair sees global-route estimates. this stage repairs against extracted parasitics, moves
-# only the new and resized cells, and reroutes only the nets whose pins changed.
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist
 define_corners slow fast
@@ -45,8 +42,7 @@ proc summary {when} {
     [sta::endpoint_violation_count max] $violations]
 }
 
-# placement and pins before
-# a net is rerouted when any of its pins is new, gone, moved or on a new master.
+# pins of every net before the repairs
 proc net_pins {block} {
   set pins [dict create]
   foreach net [$block getNets] {
@@ -96,8 +92,8 @@ foreach inst $locked {
 check_placement
 
 # reroute the touched nets
-# the router cannot read back its own off-grid jogs at the macro and block pins (DRT-1010), so every
-# net on a macro pin or a block pin is routed again too.
+# the router cannot read back its own off-grid jogs at macro and block pins (DRT-1010), so every net on such a
+# pin is routed again too
 set after [net_pins $block]
 set touched 0
 dict for {name entries} $after {

@@ -1,5 +1,4 @@
-# global routing capacity by layer
-# Metal2 and Metal3 carry most of the cells' pin access, so global routing leaves them the most room.
+# Metal2 and Metal3 keep the most room for pin access
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4 0.15

@@ -1,7 +1,4 @@
 # macro columns
-# lanes 0 and 1 stand in the west column and lanes 3 and 2 in the east column, lane 0 and lane 3 at the bottom.
-# in each lane ram01 is mirrored (MX) with its pins up and ram23 sits above it (R0) with its pins down,
-# so both face one channel. macros and lanes start on row boundaries.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -46,8 +43,7 @@ foreach lane {0 1 2 3} {
 }
 
 # keep-outs
-# a band around every macro leaves room for pin access and for the supply straps' vias.
-# the space between the two lanes of a column is blocked whole, since cells there could reach only one side.
+# the space between the two lanes of a column is blocked whole, since cells there could reach only one side
 set halo 5.0
 proc blockage {x1 y1 x2 y2} {
   set block [ord::get_db_block]

@@ -1,6 +1,3 @@
-# outline from the synthesized area
-# the die is sized for the placed cells as scan flops, plus an allowance for the clock trees and repair,
-# so that cells and macros fill the target share of the core. the die is 3:2 with the long side south.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
@@ -14,7 +11,7 @@ foreach inst [$block getInsts] {
     set macro_area [expr {$macro_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
     continue
   }
-  # buffers that synthesis added are removed in this stage
+  # synthesis buffers are removed in this stage
   if {[string match sg13g2_buf_* $name]} {
     continue
   }
@@ -43,9 +40,7 @@ set core_width [expr {round((1.5 * $die_height - 2 * $margin_x) / $site_width) *
 set die_width [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {$core_height + 2 * $margin_y}]
 
-# outline goal
-# the specification fixed the die area at RTL freeze, so a later netlist that asks for more
-# gets fewer rows, and a fuller core, instead of a larger die
+# rows off while the die exceeds the area goal
 while {$die_width * $die_height > $::env(DIE_AREA_GOAL)} {
   set core_height [expr {$core_height - $row_height}]
   set die_height [expr {$core_height + 2 * $margin_y}]

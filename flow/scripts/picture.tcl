@@ -1,4 +1,3 @@
-# layout picture of a database: cells, macros and keep-outs, with wires when ROUTING is set
 set routing [expr {[info exists ::env(ROUTING)] ? "true" : "false"}]
 read_db $::env(DATABASE)
 gui::show "

@@ -1,6 +1,3 @@
-# pins by interface and edge
-# the lanes enter on the south edge between the macro columns, lane 0 nearest the west column.
-# the byte stream, core clock and reset, configuration link and test ports leave on the north edge, west to east.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]

@@ -1,5 +1,4 @@
 # macro clock pins onto the register tree
-# each pin gets a buffer on the nearest leaf net below its old root that still drives fewer than eight pins (the fanout limit).
 set block [ord::get_db_block]
 
 proc tree_leaves {root} {
@@ -54,8 +53,7 @@ foreach entry $::macro_clock_pins {
     utl::error FLW 950 "no leaf of $root can take $name/$pin"
   }
 
-  # a buffer of its own at the macro's clock pin
-  # the pin sits mid-edge on a 700 um macro, and a leaf that drove it over that distance broke the clock slew limit.
+  # a buffer of its own at the macro's clock pin, since the pin lies mid-edge on a 700 um macro
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] clkbuf_macro_[string map {. _} $name]_$pin]
   set net [odb::dbNet_create $block clknet_macro_[string map {. _} $name]_$pin]
   $net setSigType CLOCK
@@ -67,9 +65,8 @@ foreach entry $::macro_clock_pins {
 }
 
 # clock nets over the fanout limit
-# the tree builder left the lane roots with 16 loads (and the ungated core root with 32 at 500 um repeater spacing).
-# their loads are split into groups of eight by position, each behind a buffer of its own, so every load of such a
-# net gains the same stage.
+# the tree builder leaves some roots with 16 or 32 loads, which are split into groups of eight by position,
+# each behind a buffer of its own
 set split 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} {
@@ -120,9 +117,8 @@ foreach net [$block getNets] {
 utl::info FLW 951 "$split clock nets split to the fanout limit"
 
 # registers left on upper tree nets
-# the tree builder hangs a few registers on nets that drive the next level's buffers. one such register sat 375 um
-# from its driver (u_ring0.rd_data[15], 167.6 ps of clock slew at typical against 150). each register more than
-# 100 um from its driver moves to the nearest leaf of the same tree that drives fewer than eight pins.
+# a register more than 100 um from its upper-level driver breaks the clock slew limit, so it moves to the
+# nearest leaf of its tree
 proc tree_root {net} {
   while 1 {
     set upper ""
@@ -202,11 +198,8 @@ foreach net [$block getNets] {
 }
 utl::info FLW 952 "$moved registers moved from upper tree nets to leaves"
 
-# buffers with far loads
-# placement's fanout repair puts sg13g2_buf_1 (300 fF) beside a register and leaves it the whole net. at the ninth
-# pass one such buffer beside u_ring2.rd_data[31] drove 600 um to the branch logic, 306.6 fF once routed, while
-# global routing had estimated it under the repair target. every such buffer whose pins lie over 300 um apart,
-# the same span as for the read-data registers, takes sg13g2_buf_2 (600 fF) ahead of legalization.
+# buffers with far loads, by the span that buffering.tcl uses for the read-data registers
+source [file join [file dirname [info script]] net_span.tcl]
 set stronger [[ord::get_db] findMaster sg13g2_buf_2]
 set upsized 0
 foreach inst [$block getInsts] {
@@ -217,17 +210,7 @@ foreach inst [$block getInsts] {
   if {$output eq "NULL" || [$output getSigType] eq "CLOCK"} {
     continue
   }
-  set xs {}
-  set ys {}
-  foreach iterm [$output getITerms] {
-    lassign [$iterm getAvgXY] found x y
-    lappend xs $x
-    lappend ys $y
-  }
-  set xs [lsort -integer $xs]
-  set ys [lsort -integer $ys]
-  set span [expr {([lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]) / double($dbu)}]
-  if {$span > 300.0} {
+  if {[net_span $output] > 300.0} {
     $inst swapMaster $stronger
     incr upsized
   }
@@ -235,8 +218,7 @@ foreach inst [$block getInsts] {
 utl::info FLW 953 "$upsized buffers with pins over 300 um apart take sg13g2_buf_2"
 
 # port budgets against the built tree, then repair
-# setup read 0.45 ns worse at global route than after the tree at the eighth pass (-0.462 against -0.016 ns), and
-# repair at global route is slow, so the tree stage repairs with that gap as its margin and across footprints.
+# setup reads about 0.45 ns worse at global route than here and repair there is slow, so that gap is the margin
 set ::env(SETUP_SLACK_MARGIN) $::env(CTS_SETUP_MARGIN)
 set ::env(TNS_END_PERCENT) $::env(CTS_TNS_END_PERCENT)
 set ::env(MATCH_CELL_FOOTPRINT) 0

@@ -1,7 +1,6 @@
 # rails clear of the macros
-# pdngen draws the followpin rail at the top of the first row across the whole core, through the two macros
-# that stand on the core's bottom edge, where it touches their inner Metal1. each such rail is cut back to
-# the macros' halo.
+# pdngen draws the first row's top rail through the two macros on the core's bottom edge, where it touches
+# their Metal1, so it is cut back to the macros' halo
 set block [ord::get_db_block]
 set halo [expr {int(1.0 * [$block getDbUnitsPerMicron])}]
 

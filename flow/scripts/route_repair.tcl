@@ -1,4 +1,3 @@
-# setup repair at global route on the worst endpoints only
-# taking every failing endpoint, it ran 3,904 s and left the worst path where it was (-0.666 ns).
-# hold, slew and capacitance repair are not bounded.
+# setup repair at global route works on the worst endpoints only, because on every failing endpoint it runs
+# for over an hour without moving the worst path
 set ::env(TNS_END_PERCENT) 5

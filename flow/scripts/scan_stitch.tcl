@@ -3,9 +3,8 @@ source [file join [file dirname [info script]] channels.tcl]
 source [file join [file dirname [info script]] ties.tcl]
 
 # scan chains by location
-# chains stay in one clock domain: eight core chains of about equal length and one chain a lane, each from
-# its own scan_in port to its own scan_out port. a flop whose output feeds only the next flop of its domain
-# (a synchronizer's first stage among them) is followed by that flop in the chain, so no chain ends on it.
+# a flop whose output feeds only the next flop of its domain (a synchronizer's first stage) is followed by that
+# flop in the chain, to avoid a chain that ends on it
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set band_height [expr {40 * $dbu}]
@@ -197,7 +196,7 @@ foreach port [lsort -unique [lmap {flop domain} $domain_of {lindex $domain 0}]] 
 }
 
 # a buffer at a port that has none
-# the flow's port buffering skips inputs that drive nothing yet and outputs tied low, which the scan ports were until now.
+# the flow's port buffering skipped the scan ports, which drove nothing or were tied low until stitching
 proc buffer_port {bterm} {
   set block [ord::get_db_block]
   set net [$bterm getNet]

@@ -1,8 +1,6 @@
-# sram address and enable pins
-# the SRAM Liberty sets max_transition on each address bus as a whole, and the timer here does not pass it to
-# the bus's pins, so repair left the write address nets with slews of 2 ns at the macros (0.595 ns allowed).
-# the enable pins reached 0.72 ns after routing.
-# each such net that comes from afar gets a buffer of its own beside the macro pins it reaches.
+# buffers at the SRAM address and enable pins
+# the SRAM Liberty sets max_transition on each address bus as a whole, and the timer does not pass it to the
+# bus's pins, so repair would not see these slews
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set address_nets [dict create]
@@ -59,8 +57,7 @@ dict for {name pins} $address_nets {
 utl::info FLW 961 "$buffered SRAM address and enable nets buffered beside their macros"
 
 # test mode net
-# test_mode is constant in both modes' case analysis, so repair never sees its fanout (3.5 ns slews at sign-off).
-# it is repaired here with the case analysis lifted, and timing repair later sees the constant again.
+# test_mode is constant in both modes, so its fanout is repaired here with the case analysis lifted
 unset_case_analysis [get_ports test_mode]
 estimate_parasitics -placement
 repair_design_helper

@@ -1,2 +1,2 @@
-# supply pins of the cells that placement and repair added
+# supply pins of added cells
 global_connect

@@ -1,7 +1,4 @@
-# shared tie cells
-# the floorplan gives every constant input a tie cell of its own, about 5,300 in all, most of them on the
-# reset pins of flops without reset. loads in one 30 um square share a tie cell, eight at most (the kit's
-# fanout limit), which saves about 2% of the cell area.
+# loads in one 30 um square share a tie cell, eight at most
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set square [expr {30 * $dbu}]

@@ -1,5 +1,4 @@
-# routing tracks on the cells' own grid
-# the platform's Metal1 to Metal5 tracks miss the cell pins (0.48 um sites, 3.78 um rows), which slows detailed routing.
+# tracks on the cell grid, because the platform's tracks miss the cell pins and slow detailed routing
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
   make_tracks $layer -x_offset 0.0 -x_pitch 0.48 -y_offset 0.0 -y_pitch 0.42
 }

@@ -1,4 +1,4 @@
-# abstract and netlist, or the timing model at one corner, of the finished block
+# abstract and netlist
 if {[info exists ::env(LEF)]} {
   read_db $::env(DATABASE)
   set block [ord::get_db_block]
@@ -38,8 +38,7 @@ if {[info exists ::env(LEF)]} {
   }
   puts "TopMetal1: $straps strap shapes, [llength $pins] pin shapes"
 
-  # The writer obstructs the whole outline on every layer in use, TopMetal1 too. That obstruction is taken
-  # out again so that the chip can reach the supply pins, since every TopMetal1 shape is one of them.
+  # the writer obstructs TopMetal1 too, which would hide the supply pins from the chip
   write_abstract_lef -bloat_occupied_layers $::env(LEF).whole
   set channel [open $::env(LEF).whole]
   set lef [read $channel]
@@ -56,7 +55,7 @@ if {[info exists ::env(LEF)]} {
   file delete $::env(LEF).whole
 
   # netlist without the fill
-  # The antenna diodes stay in it, because the extracted parasitics connect to their pins.
+  # the antenna diodes stay, because the extracted parasitics connect to their pins
   set spacers {}
   foreach lib [[ord::get_db] getLibs] {
     foreach master [$lib getMasters] {
@@ -81,8 +80,7 @@ read_liberty $sram/lib/$macro.lib
 read_db $::env(DATABASE)
 read_spef $::env(SPEF)
 
-# the timing model would count the driving cell of the clock ports into every arc,
-# so the hand-off constraints are read here without their driving cells.
+# no driving cells, since the timing model would count the clock ports' driving cell into every arc
 rename set_driving_cell {}
 proc set_driving_cell {args} {}
 read_sdc $::env(MODE_SDC)
@@ -95,6 +93,50 @@ close $channel
 if {![regsub {comment *: "";} $model {comment : "written by make views (flow/scripts/views.tcl)";} model]} {
   error "the timing model has no comment to fill in"
 }
+
+# timing groups of each pin by related pin, timing type and sense
+# write_timing_model orders them differently from run to run, and the rebuilt views must equal the committed ones
+set lines [split $model "\n"]
+set sorted {}
+set groups {}
+set count [llength $lines]
+for {set index 0} {$index <= $count} {incr index} {
+  set line [lindex $lines $index]
+  if {$index < $count && [regexp {^( *)timing\(\) \{$} $line -> indent]} {
+    set group [list $line]
+    set depth 1
+    while {$depth > 0} {
+      incr index
+      if {$index >= $count} {
+        error "a timing group of the model does not close"
+      }
+      set line [lindex $lines $index]
+      lappend group $line
+      incr depth [expr {[regexp -all {\{} $line] - [regexp -all {\}} $line]}]
+    }
+    if {$line ne "${indent}\}"} {
+      error "a timing group of the model closes at an unexpected indent: $line"
+    }
+    set body [join $group "\n"]
+    set key {}
+    foreach attribute {related_pin timing_type timing_sense} {
+      set value ""
+      regexp "\n *$attribute : (\[^;\]*);" $body -> value
+      lappend key $value
+    }
+    lappend groups [list $key $body]
+    continue
+  }
+  foreach group [lsort -index 0 [lsort -index 1 $groups]] {
+    lappend sorted [lindex $group 1]
+  }
+  set groups {}
+  if {$index < $count} {
+    lappend sorted $line
+  }
+}
+set model [join $sorted "\n"]
+
 set channel [open $::env(LIBERTY) w]
 puts -nonewline $channel $model
 close $channel
