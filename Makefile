@@ -157,6 +157,11 @@ path-causes: parasitics
 region-density-final: finish
 	DATABASE=$(FINAL_DATABASE) $(OPENROAD_RUN) $(ROOT)/scripts/region_density.tcl
 
+# feed points of the IR analysis from the routed straps, written into the sign-off configuration
+.PHONY: power-sources
+power-sources: finish
+	DATABASE=$(FINAL_DATABASE) CONFIG=$(ROOT)/signoff/drx.toml $(OPENROAD_RUN) $(ROOT)/scripts/power_sources.tcl
+
 # parasitics of the final database at each corner, one session a corner
 # the stage may rewrite the database, so a second make judges the files once it has run
 PARASITICS = $(BUILD)/parasitics
