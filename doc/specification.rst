@@ -386,15 +386,16 @@ The outline is a rectangle of about 3:2 with the long side south, sized for a ut
 
     north  mac_rx_*        core_clk core_rst_n       mac_cfg_*       test
    +----------------------------------------------------------------------+
-   | despreader, PLCP,      combiner, CCK bank,     configuration,        |
-   | byte stream            maximum search,         receive control       |
-   | matched filters and    phase loop,             matched filters and   |
-   | early-late 0 and 1     rotators 1 and 2        early-late 2 and 3    |
-   |                                                                      |
+   |                 despreader, PLCP, byte stream,                       |
+   |                 configuration, receive control                       |
+   | matched filter  rotators, CCK bank, maximum search,   matched filter |
+   | and early-late  phase loop                            and early-late |
+   | loop 1                                                loop 2         |
    | lane1 ram23 (R0)                               lane2 ram23 (R0)      |
    | ===== channel 1 =====  reader 1    reader 2    ===== channel 2 ===== |
-   | lane1 ram01 (MX)                               lane2 ram01 (MX)      |
-   | lane0 ram23 (R0)       rotator 0   rotator 3   lane3 ram23 (R0)      |
+   | lane1 ram01 (MX)       combiner                lane2 ram01 (MX)      |
+   | lane0 ram23 (R0)   matched filters and early-late lane3 ram23 (R0)   |
+   |                    loops 0 and 3                                     |
    | ===== channel 0 =====  reader 0    reader 3    ===== channel 3 ===== |
    | lane0 ram01 (MX)       lane capture            lane3 ram01 (MX)      |
    +----------------------------------------------------------------------+
@@ -410,49 +411,55 @@ The two lanes of a column are stacked with about 20 um between their outer, pinl
 The lane pins stand in the middle of the south edge, between the columns, lane 0 nearest the west column and lane 3 nearest the east.
 Lanes 0 and 3 reach their channels directly, and lanes 1 and 2 run north beside them, so no two lanes cross.
 Each reader, with both ends of its lane's Gray buses, sits at the inner mouth of its lane's channel.
+The pins stand at a pitch of 4.8 um, and each lane's 12 pins are centred in its quarter of the gap.
 Each root gate is placed within 50 um of its clock pin.
 
-At about 26 um2 a placed cell, the four branches (20,400 cells) alone would fill the gap between the columns of the planned outline.
-The branch logic is therefore split by how closely it is tied to the macros.
-The matched filters and early-late loops take the read data one register stage later and sit in the band above their own column.
+The outline of release 1.1 is 2692.32 x 1795.50 um (see Outline estimate).
+The macro columns are 703 um wide and 734 um tall, so the gap between them is 1266 x 734 um and the bands above the columns and the gap are 1039 um tall.
 
-The outline that was built is 2738.40 x 1825.74 um (see Outline estimate), so each region is larger than planned.
-The table gives the plan for the 2150 x 1430 um outline beside the built regions and what the placer made of them in the final run (``scripts/region_density.tcl`` on the routed database, run record Tenth pass, clean-clone sign-off).
-A region's density counts the standard cells that lie in it, and its share is the part of its planned units' cells that lie inside it.
+The region plan follows the data path as the placer laid it out in release 1.0.
+Lanes 0 and 3 write channels at the bottom of the columns, so readers 0 and 3, their matched filters and early-late loops, and the input side of the combiner are placed in the gap.
+Lanes 1 and 2 write channels near the top of the columns, so matched filters 1 and 2 and their early-late loops are placed in the bands directly above the columns.
+The rotators, the CCK bank, the maximum search and the phase loop take the band above the gap.
+The despreader, PLCP, byte stream, configuration and receive control are placed there too, because every north pin lies within the gap's width.
+Nothing else ties logic to the outer corners above the columns, so those bands stay light.
+
+A region's planned density is the standard-cell area that release 1.0 placed in it, over the region's area at the new outline.
+The check (``scripts/region_density.tcl``) holds each region's density within 3 points of the plan, and requires at least 80 % of the cells of the units planned there to lie inside it (channel cells of the lanes and rings count inside the columns as well).
+The last column gives release 1.0's routed database measured against this plan, at its own larger outline.
 
 .. list-table::
    :header-rows: 1
 
    * - Region
      - Contents
-     - Plan: area, cells, density
-     - Built: area
-     - Built: density, share inside
+     - Area
+     - Planned density
+     - Release 1.0: density, share inside
    * - gap between the columns
-     - lane capture, four readers, Gray synchronizers, rotators 0 and 3
-     - 744 x 730 um, 8,200, 40 %
-     - 1313 x 734 um
-     - 41.5 %, 69.2 %
+     - lane capture, four readers, matched filters and early-late loops 0 and 3, combiner
+     - 1266 x 734 um
+     - 43 %
+     - 41.5 %, 67.9 %
    * - band above the gap
-     - rotators 1 and 2, combiner, CCK bank, maximum search, phase loop
-     - 744 x 700 um, 11,100, 55 %
-     - 1313 x 1069 um
-     - 54.4 %, 76.7 %
+     - rotators, CCK bank, maximum search, phase loop, despreader, PLCP, byte stream, configuration, receive control
+     - 1266 x 1039 um
+     - 58 %
+     - 54.4 %, 78.2 %
    * - band above the west column
-     - matched filters and early-late loops 0 and 1, despreader, PLCP, byte stream
-     - 703 x 700 um, 7,300, 39 %
-     - 703 x 1069 um
-     - 31.8 %, 53.8 %
+     - matched filter and early-late loop 1
+     - 703 x 1039 um
+     - 33 %
+     - 31.8 %, 94.0 %
    * - band above the east column
-     - matched filters and early-late loops 2 and 3, configuration, receive control
-     - 703 x 700 um, 6,300, 33 %
-     - 703 x 1069 um
-     - 34.5 %, 54.0 %
+     - matched filter and early-late loop 2
+     - 703 x 1039 um
+     - 35 %
+     - 34.5 %, 93.8 %
 
-The gap stays light because lanes 1 and 2 and the core trunk pass through it and some of the channels' hold and tie cells are placed in it.
-The placer follows the plan only in part: it keeps the band above the gap, but spreads the branch logic of the west and east bands toward the gap, where the rotators and readers are.
-Four attempts to hold the units in their bands (two with hard regions, one with guided start positions and one with enforced bands) are recorded in the run record Placement bands and timing-driven placement.
-The enforced bands doubled the wirelength and took setup at placement from -2.50 to -24.28 ns, so the flow keeps the placer's result and the region density check stays open.
+Matched filters 0 and 3 and the combiner follow the data path from their readers at the bottom of the gap up to the rotators, so about half of each lies in the band above the gap, and the gap's share is expected to stay below 80 %.
+Four attempts at release 1.0 to hold units in planned bands (two with hard regions, one with guided start positions and one with enforced bands) are recorded in the run record Placement bands and timing-driven placement.
+The enforced bands doubled the wirelength and took setup at placement from -2.50 to -24.28 ns, so the flow keeps the placer's result.
 
 Outline estimate
 ~~~~~~~~~~~~~~~~
@@ -465,17 +472,21 @@ With the macros' 0.770 mm2, a utilization of 53 % needs a core of 3.04 to 3.11 m
 The two columns then leave a gap of 744 um, and the bands above them are 700 um tall.
 The first placed netlist replaces this estimate.
 With the corrected size, the flow's outline hook sized the first placement at 2617.92 x 1746.36 um, which leaves a gap of 1,192 um between the columns and bands 989 um tall.
-The outline hook now sizes the die from the synthesized area of the scan flops and other cells (1.456 mm2 in the final run), the macros and a growth allowance of 26 % for the trees and repairs, at a utilization of 53 %.
-The die area goal of the sign-off limits is 5.01 mm2, and the hook removes rows while the die would exceed it.
-In the final run that gives 2738.40 x 1825.74 um (5.000 mm2), with a gap of 1313 um between the columns and bands 1069 um tall, where the netlist alone asked for 2742.24 x 1829.52 um.
-The routed utilization is 50.75 % (final run, ``scripts/utilization.tcl``).
+The outline hook now sizes the die from the synthesized area of the scan flops and other cells (1.456 mm2), the macros (0.770 mm2) and a growth allowance for the trees and repairs, at a utilization of 53 %.
+In release 1.0 the allowance was 26 %, and the die area goal of 5.01 mm2 held the die to 2738.40 x 1825.74 um.
+Its cells grew by 17.9 %, to 1.717 mm2 as routed with fill and decap left out, so the routed utilization was 50.75 %.
+An allowance equal to that growth would land at 52.96 %, where any extra repair would exceed 53 %.
+Release 1.1 uses 19.5 %, which sizes a core of 2672.16 x 1772.82 um (4.737 mm2) and a die of 2692.32 x 1795.50 um (4.834 mm2), and places release 1.0's growth at 52.5 %.
+Any growth from about 16 to 19.5 % then lands in the window of 52.0 to 53.0 % that ``scripts/utilization.tcl`` holds.
+The die area goal stays the ceiling, and the hook removes rows while the die would exceed it.
 
 Power grid
 ~~~~~~~~~~
 
 The grid has Metal1 rails, horizontal Metal5 straps and vertical TopMetal1 straps.
 The Metal5 straps cross every macro and connect to its Metal4 supply pins (VDD!, VDDARRAY! and VSS!).
-The TopMetal1 straps are the block's supply pins.
+The TopMetal1 straps are the block's supply pins, 2.2 um wide, in pairs of VSS and VDD 6.2 um apart at a pitch of 75.6 um.
+The Metal5 straps over the macros are 2.0 um wide at a pitch of 25.2 um.
 TopMetal2 is left to the chip, whose straps are assumed at a pitch of 150 um, and the IR analysis feeds the grid only where they cross the TopMetal1 straps.
 Static drop is at most 3 % of the supply on each rail.
 Signals are routed on Metal2 to Metal5.

@@ -79,3 +79,21 @@ The trim limit case (36731a7, appended to ``+test=rates_long``) steps branches 2
 It does so only near the reach, since at 9.5 kHz, or at 10.2 kHz with two other noise seeds, that mutant still follows.
 The Barker sign-position mutant of branch 2 leaves the trim about a tenth of its gain and still follows steps up to 7.2 kHz at 2 Mb/s at 12 dB, and was caught only near 10 dB, where the unmutated design itself misses some seeds, so no case was added for it.
 The Barker last-sign mutant of branch 3 toggles its register every cycle, and the trim reads it back at its right value, because the Barker decision always comes five cycles after the symbol's end, so the bench logs with and without it were equal line for line in the three trim runs.
+
+Prover time
+-----------
+
+The proof logs of survivors 9, 10, 20, 23 and 30 (``mutants/proofs/proofNUMBER.log``) are empty, and each proof ran as ``prlimit --cpu=20 --core=0 yosys-abc ... dprove``, so each was stopped at its CPU limit and not at a counterexample.
+Survivor 19, the inverted write clock, was shown not equivalent (``SATISFIABLE``).
+The configuration's ``patience``, which multiplies every tool's time-out, was raised from 3 to 30 in one mutants-only run (``signoff run signoff/drx.toml -j 6 --only mutants --out`` a folder of its own, commit 0471a18 with only that line changed, 8 min 20 s beside the flow of release 1.1's first run):
+
+.. code-block:: text
+
+   OPEN  mutants      1 of 2 items passed, 498 s
+           fail all: 80 % (at least 85), 24 of 30 caught (3 others proved equivalent)
+
+Every proof of that run again carried ``prlimit --cpu=20`` (and the spread checks ``--cpu=28``), as at patience 3, and the five logs were again empty.
+The prover's limit does not follow ``patience``, so the setting cannot give the three survivors that ``make formal`` proves equivalent the time they need, and no new mutant was drawn in their place.
+``patience`` stays at 3, the value of release 1.0, and ``make test`` keeps its time.
+The mutant row in signoff/pending now gives this as a limit of the tool, with ``make formal`` standing in for the three proofs.
+The draw, the design and the bench are unchanged.

@@ -185,6 +185,23 @@ Its own scripts, in the same command, read the same figures as the tenth pass's 
 
 The correlators' worst path now has 0.272 ns to spare, against -0.464 ns at the ninth pass.
 
+Rebuild on another machine
+--------------------------
+
+A clean clone of bd636b9, the commit of release 1.0, was rebuilt with ``make signoff`` and build/ empty on another machine (2026-12-23, 2 h 27 min from synthesis to the last own script, ``signoff run -j 8``).
+Its runs/signoff.csv after ``--record`` equals the committed one line for line, DRC, LVS, IR and every other group read as in this record, the mutants are 24 of 30 with the same six survivors, and the own scripts print the same figures.
+The rebuilt group failed there:
+
+.. code-block:: text
+
+    FAIL  rebuilt      1 of 4 items passed, 0 s
+            fail views/drx_slow.lib: 96 entries differ from build/flow/views/drx_slow.lib: drx/bus/ant0_data[7]/timing/timing_type (hold_falling against hold_rising), ...
+    SIGNOFF FAIL drx (not signed off): 28 passed; failed: rebuilt; open: mutants
+
+In all three Liberty views (96, 96 and 86 entries) only the order of the rising- and falling-edge timing groups of the lane data pins differs, and with each pin's timing groups sorted the committed and rebuilt views are equal at every corner.
+``write_timing_model`` does not keep one order of a pin's timing groups from run to run, so the committed 1.0 views can be rebuilt only on the machine that wrote them.
+From release 1.1 the views script writes each pin's timing groups sorted by related pin, timing type and timing sense (run record Release 1.1).
+
 What failed or went unchecked
 -----------------------------
 

@@ -1,4 +1,3 @@
-# cell density of the floorplan's regions against the plan, run in openroad with DATABASE set (REGION_MARGIN_PCT to tighten)
 set check_name REGION
 source [file join [file dirname [file normalize [info script]]] corner_session.tcl]
 
@@ -34,14 +33,16 @@ foreach inst [$block getInsts] {
 # regions of the floorplan: name, box, planned density, units planned there
 # instance names are compared without their escapes and brackets
 set regions [list \
-  gap [list $west_right [$core yMin] $east_left $column_top] 40 \
-    {u_lane u_ring g_branch0.u_reader g_branch1.u_reader g_branch2.u_reader g_branch3.u_reader g_branch0.u_rotator g_branch3.u_rotator} \
-  band_above_gap [list $west_right $column_top $east_left [$core yMax]] 55 \
-    {g_branch1.u_rotator g_branch2.u_rotator u_combiner g_correlator u_max_search u_phase_loop} \
-  band_above_west [list [$core xMin] $column_top $west_right [$core yMax]] 39 \
-    {g_branch0.u_barker_mf g_branch1.u_barker_mf g_branch0.u_early_late g_branch1.u_early_late u_barker_despreader u_plcp u_mac_out} \
-  band_above_east [list $east_left $column_top [$core xMax] [$core yMax]] 33 \
-    {g_branch2.u_barker_mf g_branch3.u_barker_mf g_branch2.u_early_late g_branch3.u_early_late u_config u_rx_control} \
+  gap [list $west_right [$core yMin] $east_left $column_top] 43 \
+    {u_lane u_ring g_branch0.u_reader g_branch1.u_reader g_branch2.u_reader g_branch3.u_reader
+     g_branch0.u_barker_mf g_branch3.u_barker_mf g_branch0.u_early_late g_branch3.u_early_late u_combiner} \
+  band_above_gap [list $west_right $column_top $east_left [$core yMax]] 58 \
+    {g_branch0.u_rotator g_branch1.u_rotator g_branch2.u_rotator g_branch3.u_rotator g_correlator u_max_search
+     u_phase_loop u_barker_despreader u_plcp u_mac_out u_config u_rx_control} \
+  band_above_west [list [$core xMin] $column_top $west_right [$core yMax]] 33 \
+    {g_branch1.u_barker_mf g_branch1.u_early_late} \
+  band_above_east [list $east_left $column_top [$core xMax] [$core yMax]] 35 \
+    {g_branch2.u_barker_mf g_branch2.u_early_late} \
 ]
 
 # the lanes' write and read-data flops belong in their channels, inside the macro columns
