@@ -85,7 +85,7 @@ Prover time
 
 The proof logs of survivors 9, 10, 20, 23 and 30 (``mutants/proofs/proofNUMBER.log``) are empty, and each proof ran as ``prlimit --cpu=20 --core=0 yosys-abc ... dprove``, so each was stopped at its CPU limit and not at a counterexample.
 Survivor 19, the inverted write clock, was shown not equivalent (``SATISFIABLE``).
-The configuration's ``patience``, which multiplies every tool's time-out, was raised from 3 to 30 in one mutants-only run (``signoff run signoff/drx.toml -j 6 --only mutants --out`` a folder of its own, commit 0471a18 with only that line changed, 8 min 20 s beside the flow of release 1.1's first run):
+The configuration's ``patience``, which multiplies every tool's time-out, was raised from 3 to 30 in one mutants-only run (``signoff run signoff/drx.toml -j 6 --only mutants --out`` a folder of its own, commit edea080 with only that line changed, 8 min 20 s beside the flow of release 1.1's first run):
 
 .. code-block:: text
 
