@@ -151,8 +151,14 @@ utilization: finish
 macro-hold: parasitics
 	DATABASE=$(FINAL_DATABASE) $(FINAL_PARASITICS) $(OPENROAD_RUN) $(ROOT)/scripts/macro_hold.tcl
 
+# worst paths of each mode, corner and check, kept in build/flow/path_causes
 path-causes: parasitics
-	DATABASE=$(FINAL_DATABASE) $(FINAL_PARASITICS) $(OPENROAD_RUN) $(ROOT)/scripts/path_causes.tcl
+	@mkdir -p $(BUILD)/path_causes
+	for mode in func shift; do for corner in slow fast; do for delay in max min; do \
+	  DATABASE=$(FINAL_DATABASE) $(FINAL_PARASITICS) SDC=$(ROOT)/constraints/$$mode.sdc CORNER=$$corner DELAY=$$delay \
+	    ENDPOINTS=$(BUILD)/path_causes/$${mode}_$${corner}_$${delay}_endpoints.txt $(OPENROAD_RUN) $(ROOT)/scripts/path_causes.tcl > $(BUILD)/path_causes/$${mode}_$${corner}_$$delay.txt || exit 1; \
+	  echo "$$mode $$corner $$delay"; tail -n 21 $(BUILD)/path_causes/$${mode}_$${corner}_$$delay.txt; \
+	done; done; done
 
 region-density-final: finish
 	DATABASE=$(FINAL_DATABASE) $(OPENROAD_RUN) $(ROOT)/scripts/region_density.tcl

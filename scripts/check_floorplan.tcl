@@ -38,9 +38,8 @@ if {$min_layer ni {Metal1 Metal2 Metal3}} {
 }
 
 # utilization: cells and macros over the core, 53 % within 3 points
-# before the clock tree is built, the flow's allowance for the trees and repair is added to the cells other
-# than buffers, as the outline hook sizes the core. buffers placed before the tree count against that allowance,
-# and in full only where they exceed it.
+# before the tree is built, the flow's allowance for trees and repair is added to the cells other than buffers,
+# as the outline hook sizes the core, and buffers already placed count only where they exceed it
 set die [$block getDieArea]
 set core [$block getCoreArea]
 set cells 0.0

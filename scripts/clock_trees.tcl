@@ -1,5 +1,3 @@
-# insertion delay and skew of the five clock trees, run in openroad with DATABASE set (and CORNER, SDC, SPEF_SLOW, SPEF_FAST to override,
-# CLOCK_INSERTION_NS, CLOCK_CORE_SKEW_NS and CLOCK_LANE_SKEW_NS to tighten)
 set check_name CLOCK
 source [file join [file dirname [file normalize [info script]]] corner_session.tcl]
 set insertion_limit [limit CLOCK_INSERTION_NS 2.7]
@@ -25,7 +23,7 @@ if {![info exists ::env(CORNER)]} {
 }
 
 # corner of this session
-# Derates are removed, so the figures are the trees' own delays.
+# derates are removed, so the figures are the trees' own delays
 set corner $::env(CORNER)
 read_libraries $corner
 read_design
@@ -38,8 +36,8 @@ if {![has_clock_tree]} {
   exit 1
 }
 
-# latency of a sink: the arrival of the rising edge at its pin, which every flop, latch and macro
-# of the kit acts on, less the time of the port edge that caused it (a falling one behind an inverter)
+# latency is the rising arrival at a sink, the edge every register of the kit acts on, less the
+# time of the port edge that caused it (a falling one behind an inverter)
 proc latency_ns {pin} {
   set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
   if {$path eq "NULL" || $path eq ""} {

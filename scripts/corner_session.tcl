@@ -13,8 +13,8 @@ proc require_database {} {
 }
 
 # one session of the calling script
-# The script runs again in a new openroad with the variable set. Its output is passed on, and the
-# words after the tag of each result line are returned.
+# the calling script runs again in a new openroad with the variable set, and the words after the tag of
+# each result line are returned
 proc run_session {variable value tag} {
   set ::env($variable) $value
   set status [catch {exec [info nameofexecutable] -exit -no_init -no_splash [info script] 2>@1} output]
@@ -44,7 +44,7 @@ proc limit {variable value {bound max}} {
 }
 
 # both corners, one session each, and their table
-# A session holds one corner only, so that every arrival in it belongs to that corner.
+# a session holds one corner only, so that every arrival in it belongs to that corner
 proc run_corners {tag heading row_format} {
   set failed 0
   set rows {}
@@ -86,9 +86,8 @@ proc corner_result {failed rows expected subject figures} {
 }
 
 # libraries of a corner
-# The corner checks run at slow and fast only, and the power check at typical.
-# The standard cells are the flow platform's views (revision 0.1.3), which the flow and sign-off read. The kit's own
-# copy is a later revision (0.1.4) whose delays differ by a few percent.
+# the standard cells are read from the flow platform (revision 0.1.3) as in the flow and sign-off, not from the
+# kit's own copy (revision 0.1.4), whose delays differ by a few percent
 proc read_libraries {corner {corners {slow fast}}} {
   set flow [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]/platforms/ihp-sg13g2/lib
   set kit [expr {[info exists ::env(PDK_ROOT)] ? $::env(PDK_ROOT) : "/opt/pdk"}]/ihp-sg13g2/libs.ref/sg13g2_sram/lib
@@ -130,8 +129,8 @@ proc has_clock_tree {} {
   return 0
 }
 
-# Before the clock tree is built the clocks stay ideal, since an unbuffered clock net's slew would
-# swamp every clock-to-output delay and the internal power of every register.
+# clocks stay ideal until the tree is built, because an unbuffered clock net's slew would swamp every
+# clock-to-output delay and the internal power of every register
 proc propagate_built_clocks {} {
   if {[has_clock_tree]} {
     set_propagated_clock [all_clocks]
@@ -141,7 +140,7 @@ proc propagate_built_clocks {} {
 }
 
 # every driver with a load must have parasitics, input ports included
-# Open drivers, such as the tree's dummy loads and the macros' unused outputs, have nothing to annotate.
+# open drivers, such as the tree's dummy loads and the macros' unused outputs, have nothing to annotate
 proc require_annotation {source} {
   sta::redirect_string_begin
   report_parasitic_annotation -report_unannotated

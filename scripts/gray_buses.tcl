@@ -1,6 +1,3 @@
-# Gray pointer buses against the crossing bounds, run in openroad with DATABASE, SPEF_SLOW and SPEF_FAST set
-# (SPEF_SLOW_ORIGIN and SPEF_FAST_ORIGIN name an extraction that the file's place does not tell, GRAY_MAX_NS and
-# GRAY_SPREAD_NS tighten the bounds)
 set check_name GRAY
 source [file join [file dirname [file normalize [info script]]] corner_session.tcl]
 set delay_limit [limit GRAY_MAX_NS 5.0]
@@ -20,7 +17,7 @@ proc spef_header {path} {
 }
 
 # the extraction that made a corner's file, from its place in the build
-# The flow's own SPEF has one nominal corner, since the platform's RCX_RULES hold only one.
+# the flow's own SPEF has one nominal corner, since the platform's RCX_RULES hold only one
 proc extraction_origin {corner path} {
   set variable SPEF_[string toupper $corner]_ORIGIN
   if {[info exists ::env($variable)]} {
@@ -67,7 +64,7 @@ if {![info exists ::env(CORNER)]} {
   }
 
   # one session a corner
-  # A session holds one corner only, so that every arrival in it belongs to that corner.
+  # a session holds one corner only, so that every arrival in it belongs to that corner
   set failed 0
   set results [dict create]
   foreach corner {slow fast} {
@@ -214,7 +211,7 @@ proc arrival_ns {pin rise_fall min_max} {
 }
 
 # synchronizers of the buses, by the RTL's instance names
-# The first stage of each is the flop whose data comes from outside its synchronizer.
+# the first stage of each is the flop whose data comes from outside its synchronizer
 set buses [dict create]
 foreach inst [$block getInsts] {
   if {[$inst findITerm CLK] eq "NULL"} {
@@ -243,9 +240,8 @@ foreach inst [$block getInsts] {
 }
 
 # latest and earliest delay of each bit from the launching clock pin, clock latency excluded
-# The constraints bound every crossing from its clock and drop its hold check. Here each bit gets its own
-# bound in both directions, so that its arrivals start at the launching clock pin. The hold false paths
-# are removed first, because a false path outranks any min delay and would leave no early arrival.
+# each bit gets its own max and min delay so that its arrivals start at the launching clock pin, and the
+# hold false paths are removed first, because a false path outranks any min delay
 foreach clock [all_clocks] {
   unset_path_exceptions -hold -from $clock
 }

@@ -1,5 +1,3 @@
-# hold slack at every input of the SRAM macros, run in openroad with DATABASE set (and CORNER, SDC, SPEF_SLOW, SPEF_FAST to override,
-# MACRO_HOLD_SLACK_NS to tighten)
 set check_name "MACRO HOLD"
 source [file join [file dirname [file normalize [info script]]] corner_session.tcl]
 set slack_limit [limit MACRO_HOLD_SLACK_NS 0.0 min]
@@ -29,7 +27,7 @@ set corner [open_corner]
 set block [ord::get_db_block]
 
 # inputs of each macro
-# A tied input has no hold check. An input driven by logic must have one, so an untimed or open one fails.
+# a tied input has no hold check, while an input driven by logic fails if it is untimed or open
 set macros 0
 set failures 0
 foreach inst [$block getInsts] {

@@ -1,22 +1,26 @@
-# worst setup paths of func at the slow corner with cell and wire delay apart, run in openroad with DATABASE and
-# SPEF_SLOW set (PATHS for the count, 20 by default)
 set check_name "PATH CAUSES"
 source [file join [file dirname [file normalize [info script]]] corner_session.tcl]
 require_database
-if {![info exists ::env(SPEF_SLOW)] || ![file exists $::env(SPEF_SLOW)]} {
-  fail_early "SPEF_SLOW does not name an existing parasitics file"
+set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]
+set path_delay [expr {[info exists ::env(DELAY)] ? $::env(DELAY) : "max"}]
+set spef_variable SPEF_[string toupper $corner]
+if {![info exists ::env($spef_variable)] || ![file exists $::env($spef_variable)]} {
+  fail_early "$spef_variable does not name an existing parasitics file"
+}
+if {$path_delay ni {max min}} {
+  fail_early "DELAY is $path_delay, not max or min"
 }
 set count [expr {[info exists ::env(PATHS)] ? $::env(PATHS) : 20}]
 
-read_libraries slow
+read_libraries $corner
 read_design
-read_spef $::env(SPEF_SLOW)
+read_spef $::env($spef_variable)
 propagate_built_clocks
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 sta::redirect_string_begin
-report_checks -path_delay max -group_path_count $count -endpoint_path_count 1 -fields {input_pins fanout} \
+report_checks -path_delay $path_delay -group_path_count $count -endpoint_path_count 1 -fields {input_pins fanout} \
   -digits 4 -format full
 set report [sta::redirect_string_end]
 
@@ -111,4 +115,10 @@ foreach row [lrange [lsort -real -index 0 $rows] 0 [expr {$count - 1}]] {
   lassign $row slack cell wire levels fanout hops span start end
   puts [format "%9.4f %6.3f %6.3f %6d %4d %7.0f %7.0f  %s -> %s" $slack $cell $wire $levels $fanout $hops $span $start $end]
 }
-puts "$check_name: [llength $rows] paths read, the worst $count listed"
+# every endpoint within 0.3 ns of zero, for comparing runs
+if {[info exists ::env(ENDPOINTS)]} {
+  sta::redirect_file_begin $::env(ENDPOINTS)
+  report_checks -path_delay $path_delay -slack_max 0.3 -group_path_count 1000000 -endpoint_path_count 1 -format end -digits 4
+  sta::redirect_file_end
+}
+puts "$check_name: $corner corner, $path_delay delay, [llength $rows] paths read, the worst $count listed"

@@ -1,4 +1,3 @@
-# timing of the placed design after one repair pass, as the tree stage would start from it
 set kit $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 read_liberty $kit/lib/sg13g2_stdcell_slow_1p08V_125C.lib

@@ -1,5 +1,3 @@
-# power at full load and idle, standard cells and macros apart, run in openroad with DATABASE, FULL_SAIF and IDLE_SAIF set (scripts/power_modes.sh does),
-# POWER_IDLE_PCT to tighten
 set check_name POWER
 source [file join [file dirname [file normalize [info script]]] corner_session.tcl]
 set idle_limit_pct [limit POWER_IDLE_PCT 15.0]
@@ -19,7 +17,7 @@ dict for {name value} $defaults {
 }
 
 # both modes, one session each
-# A session reads one activity file only, so that no pin keeps an activity from the other mode.
+# a session reads one activity file only, so that no pin keeps an activity from the other mode
 if {![info exists ::env(POWER_MODE)]} {
   set results [dict create]
   set parasitics [dict create]
@@ -82,8 +80,8 @@ set clocks [propagate_built_clocks]
 set parasitics [load_parasitics SPEF 1]
 
 # activity of every net of the netlist from the simulation's trace
-# The trace holds the nets of the netlist's own level (the cells themselves are not traced), and each
-# net's toggle rate and time high are set on all pins of that net.
+# only the nets of the netlist's own level are traced, so each net's toggle rate and time high are set on
+# all pins of that net
 proc read_activity {path scope} {
   set scope_list [split $scope /]
   set depth [llength $scope_list]

@@ -1,8 +1,6 @@
-# constraints of one mode, resolved on the final database for use without the repository
-# The port budgets name the register nearest the mean clock arrival, so every corner is loaded and the
-# register chosen is the nearest at all three.
 set kit $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+# all three corners are loaded, because the port budgets name the register nearest the mean clock arrival at every corner
 set corners {slow {stdcell_slow_1p08V_125C RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C}
   typ {stdcell_typ_1p20V_25C RM_IHPSG13_2P_256x32_c2_bm_bist_typ_1p20V_25C}
   fast {stdcell_fast_1p32V_m40C RM_IHPSG13_2P_256x32_c2_bm_bist_fast_1p32V_m55C}}

@@ -1,4 +1,3 @@
-# one hand-off view read back in a session of its own, selected by VIEW (lef, lib or sdc)
 set views $::env(VIEWS)
 set kit $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
