@@ -6,6 +6,7 @@ Every finding was shown with a failing case worked through the plan, and the fix
 Findings R1 to R12 come from the review of the first plan, and S1 to S5 from a second review of the fixed plan.
 E1 to E5 come from a review of the combiner's entry register (commit 3a5f7f3), made from the requirements and the change alone, with bench runs of the RTL before and after it and of a variant with the strobe-to-sum delay left at 22 cycles.
 E6 to E10 come from a review of the CCK correlator's term register (commit a9bb468), made from the requirements and the change alone, with bench runs before and after it, a cycle monitor on five bench runs (1,368 CCK symbols), and a four-state simulation of the old and new correlators side by side under random resets and restarts, which is not kept in the repository.
+F1 to F10 come from a review of the floorplan of release 1.1, made from the requirements and the specification's floorplan section alone, with the kit's macro and cell data and one scratch floorplan of the planned outline outside the repository, and with no timing, routing or IR run.
 A finding is serious when a frame, a register access or a sign-off check would fail, and minor when only a figure or a table of the plan was wrong.
 
 Bench runs are named by their plusarg, and flow runs by the report that shows the result.
@@ -198,3 +199,54 @@ Bench runs are named by their plusarg, and flow runs by the report that shows th
      - minor
      - The tenth pass's tree stage read +0.164 ns of setup in the flow's view, against -0.202 ns at the ninth pass, and its signoff read +0.11507 ns, with the correlators' worst path at +0.272 ns (run record Tenth pass, clean-clone sign-off).
      - signoff slack group of the tenth pass
+   * - F1
+     - At 4.8 um the pins miss the platform's Metal2 track grid of 0.42 um (11.43 tracks), and a scratch floorplan left them off the manufacturing grid or snapped them to an alternating pitch of 5.04 and 4.62 um.
+     - minor
+     - The pins are on Metal4, and the project's tracks put every signal layer on the 0.48 um site grid across the edge, so 4.8 um is 10 tracks.
+       The pin placer moved each pin by 0.02 um onto that grid and kept the 4.8 um pitch (PPL-0070 lines of the floorplan log, release 1.1 run A).
+     - floorplan log and DRC of release 1.1 run A
+   * - F2
+     - The text said that every north pin lies within the gap's width, while the test ports stand at the east end, above the east column.
+     - minor
+     - The text now names the byte stream, clock, reset and configuration pins, and says that the test ports stand above the east column.
+     - specification, section Floorplan
+   * - F3
+     - A macro placed flush with the east core edge at a track-aligned origin can end 0.25 um outside the core.
+     - minor
+     - The flow places each macro with ``place_macro -exact`` at the core edge less the macro's width, and the placement and DRC checks of the routed layout read no macro outside the core.
+     - signoff placement and drc groups of release 1.1 run A
+   * - F4
+     - An 80 um channel holds 19 rows of cells, and the column height of 734 um given by the plan does not follow from 80 um channels and 20 um between the lanes (727.88 um).
+     - minor
+     - The channel is rounded up to whole rows from the lower macro's origin (82.27 um), and the lanes of a column are 100 rows apart (21.79 um between them), which gives the 734.21 um column that the specification now states.
+     - specification, section Floorplan, and the region-density script's column top
+   * - F5
+     - The read path leaves about 1.5 ns after the macro's access time, so a read-data register more than about 300 um from its macro output fails setup.
+     - serious
+     - The read-data registers are moved beside their macro outputs after global placement, and registers or buffers with loads over 300 um away take a stronger cell.
+     - signoff slack group of release 1.1 run A
+   * - F6
+     - 36 pairs of TopMetal1 straps at a pitch of 75.6 um must fit a core 2672.16 um wide, and the IR sources of release 1.0 name a strap at the 1.0 outline.
+     - minor
+     - The last pair ends 4.16 um inside the core by the reviewer's count, and ``make power-sources`` writes the feed points from the routed straps of release 1.1.
+     - signoff grid and ir groups of release 1.1 run A
+   * - F7
+     - The core clock pin is 2978 um from the farthest read-data register, which puts the core tree's insertion at an estimated 2.1 to 2.3 ns against the limit of 2.7 ns.
+     - minor
+     - No change, since release 1.0 measured 2.259 ns on a larger die, and the clock-tree script measures every tree.
+     - ``scripts/clock_trees.tcl`` on release 1.1 run A
+   * - F8
+     - The region check requires 80 % of each region's planned units inside it, and the plan itself expects the gap to hold less, because matched filters 0 and 3 and the combiner follow the data path into the band above it.
+     - minor
+     - No change to the check. The region-density row of the pending list stays open with the figures of release 1.1.
+     - ``scripts/region_density.tcl`` on release 1.1 run A
+   * - F9
+     - The margin from 1.0's growth to the utilization ceiling is 0.024 mm2, about 1.6 points of growth, which hold repair draws on.
+     - minor
+     - No change, since the window of 52.0 to 53.0 % was placed around 1.0's growth on purpose, and a run outside it is sized again from its own growth.
+     - ``scripts/utilization.tcl`` on release 1.1 run A
+   * - F10
+     - Scaled from release 1.0, the band above the east column would read 35.5 %, where the plan gives 35 %, and the band above the gap at 58 % is well above the average.
+     - minor
+     - The plan rounds to whole percents within the check's margin of 3 points, and the band above the gap holds the CCK bank and the maximum search, whose density the placer chose at release 1.0.
+     - ``scripts/region_density.tcl`` on release 1.1 run A

@@ -403,10 +403,10 @@ The outline is a rectangle of about 3:2 with the long side south, sized for a ut
 
 The macros stand in two columns, flush with the west and east core edges.
 Lane 0 is at the bottom of the west column with lane 1 above it, and lane 3 at the bottom of the east column with lane 2 above it.
-A lane's two macros face each other across that lane's channel of about 80 um.
+A lane's two macros face each other across that lane's channel, at least 80 um and a whole number of rows from the lower macro's origin to the upper one's, which gives 82.27 um.
 ``ram01`` is mirrored (MX) below the channel with its pins up, and ``ram23`` (R0) is above it with its pins down, so the pins of every data bit line up across the channel.
 The channel holds the lane's write word, write address and Gray pointer flops on the lane clock and the 64 read-data flops on core.
-The two lanes of a column are stacked with about 20 um between their outer, pinless edges, so a column is about 730 um tall.
+The two lanes of a column are stacked 100 rows apart, which leaves 21.79 um between their outer, pinless edges, so a column is 734.21 um tall.
 
 The lane pins stand in the middle of the south edge, between the columns, lane 0 nearest the west column and lane 3 nearest the east.
 Lanes 0 and 3 reach their channels directly, and lanes 1 and 2 run north beside them, so no two lanes cross.
@@ -421,7 +421,8 @@ The region plan follows the data path as the placer laid it out in release 1.0.
 Lanes 0 and 3 write channels at the bottom of the columns, so readers 0 and 3, their matched filters and early-late loops, and the input side of the combiner are placed in the gap.
 Lanes 1 and 2 write channels near the top of the columns, so matched filters 1 and 2 and their early-late loops are placed in the bands directly above the columns.
 The rotators, the CCK bank, the maximum search and the phase loop take the band above the gap.
-The despreader, PLCP, byte stream, configuration and receive control are placed there too, because every north pin lies within the gap's width.
+The despreader, PLCP, byte stream, configuration and receive control are placed there too, because the byte stream, clock, reset and configuration pins lie within the gap's width.
+Only the test ports stand at the east end of the north edge, above the east column.
 Nothing else ties logic to the outer corners above the columns, so those bands stay light.
 
 A region's planned density is the standard-cell area that release 1.0 placed in it, over the region's area at the new outline.
