@@ -52,7 +52,7 @@ $(eval $(call stage,route,cts,$(ROUTE_INPUTS),5_3_fillcell.odb,do-route))
 
 # routed ECO: reads the routed database (5_3_fillcell.odb) and writes the one that finishing reads (5_route.odb)
 setting = $(shell sed -n 's/^export $(1) = //p' $(ROOT)/flow/config.mk)
-ECO_INPUTS = $(HOOKS)/eco.tcl $(HOOKS)/extract.tcl $(HOOKS)/fastroute.tcl $(ROOT)/constraints/func.sdc
+ECO_INPUTS = $(HOOKS)/eco.tcl $(HOOKS)/extract.tcl $(HOOKS)/fastroute.tcl $(HOOKS)/net_span.tcl $(ROOT)/constraints/func.sdc
 .PHONY: eco-stage
 eco-stage: route-stage
 	@key=$$({ cat $(STAMPS)/route.key; echo $(NUM_CORES); sha256sum $(ECO_INPUTS) | cut -c1-64; } | sha256sum | cut -c1-64); \
