@@ -228,7 +228,8 @@ Bench runs are named by their plusarg, and flow runs by the report that shows th
    * - F6
      - 36 pairs of TopMetal1 straps at a pitch of 75.6 um must fit a core 2672.16 um wide, and the IR sources of release 1.0 name a strap at the 1.0 outline.
      - minor
-     - The last pair ends 4.16 um inside the core by the reviewer's count, and ``make power-sources`` writes the feed points from the routed straps of release 1.1.
+     - All 36 pairs fit, and the last VDD strap ends 5.26 um inside the core (the review's 4.16 um took the 6.2 um between the straps' centres as the gap between their edges).
+       ``make power-sources`` writes the feed points from the routed straps of release 1.1, and they equal those of 1.0, since the straps keep their places and the die keeps 12 rows of chip straps.
      - signoff grid and ir groups of release 1.1 run A
    * - F7
      - The core clock pin is 2978 um from the farthest read-data register, which puts the core tree's insertion at an estimated 2.1 to 2.3 ns against the limit of 2.7 ns.

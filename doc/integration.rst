@@ -7,7 +7,8 @@ Signals are routed on Metal2 to Metal5 and the signal pins are on Metal4.
 The supply pins are on TopMetal1, and TopMetal2 is left to the chip.
 The eight ``RM_IHPSG13_2P_256x32_c2_bm_bist`` macros stand in two columns along the west and east edges.
 
-Figures marked (final run) come from the routed database of the final run, a ``make signoff`` from a clean clone of commit f23e347, whose views are the committed ones, with a die of 2738.40 x 1825.74 um.
+Figures marked (release 1.1) come from the routed database of release 1.1 run A, a ``make signoff`` from a clean clone of commit 3fbe48f, whose views are the committed ones, with a die of 2692.32 x 1795.50 um.
+Figures marked (final run) come from the final run of release 1.0, a ``make signoff`` from a clean clone of commit f23e347, with a die of 2738.40 x 1825.74 um, and were not measured again.
 Figures marked (73a2f20) were measured on the routed database of commit 73a2f20, whose die was 2735.04 x 1821.96 um, and were not measured again.
 
 Pins
@@ -16,7 +17,7 @@ Pins
 Every signal pin is a Metal4 rectangle of 0.3 x 1.0 um on the die edge, 4.8 um from its neighbours.
 The radios' pins face the south edge and the MAC's the north edge.
 The east and west edges carry no pins, because the macro columns are flush with them.
-The table gives the pin centres from the die's west edge (final run, from the committed LEF), and the LEF gives every pin.
+The table gives the pin centres from the die's west edge (release 1.1, from the committed LEF), and the LEF gives every pin.
 
 .. list-table::
    :header-rows: 1
@@ -25,28 +26,28 @@ The table gives the pin centres from the die's west edge (final run, from the co
      - x (um)
      - Ports, west to east
    * - south
-     - 850.56 to 903.36
+     - 844.80 to 897.60
      - ``ant0_rst_n``, ``ant0_scan_in``, ``ant0_data[0:3]``, ``ant0_clk``, ``ant0_data[4:7]``, ``ant0_scan_out``
    * - south
-     - 1178.88 to 1231.68
+     - 1161.60 to 1214.40
      - the same for lane 1
    * - south
-     - 1506.72 to 1559.52
+     - 1477.92 to 1530.72
      - the same for lane 2
    * - south
-     - 1835.04 to 1887.84
+     - 1794.72 to 1847.52
      - the same for lane 3
    * - north
-     - 1119.36 to 1167.36
+     - 1096.32 to 1144.32
      - ``mac_rx_data[0:7]``, ``mac_rx_valid``, ``mac_rx_first``, ``mac_rx_last``
    * - north
-     - 1364.64 to 1369.44
+     - 1341.60 to 1346.40
      - ``core_rst_n``, ``core_clk``
    * - north
-     - 1569.12 to 1612.32
+     - 1546.08 to 1589.28
      - ``mac_cfg_data[0:7]``, ``mac_cfg_valid``, ``mac_cfg_ready``
    * - north
-     - 2621.76 to 2703.36
+     - 2575.68 to 2657.28
      - ``scan_en``, ``test_mode``, ``core_scan_in[0:7]``, ``core_scan_out[0:7]``
 
 The lane groups keep the antenna order of the pad ring, so the chip's lane routes need not cross.
@@ -57,18 +58,18 @@ Supplies
 
 The block has one supply, VDD, and one ground, VSS.
 Its supply pins are the vertical TopMetal1 straps of its grid, 2.2 um wide and running the height of the core.
-There are 36 pairs at a pitch of 75.6 um, with VSS at x = 22.58 um and VDD 6.2 um east of it in the first pair (final run, unchanged since 73a2f20).
+There are 36 pairs at a pitch of 75.6 um, with VSS at x = 22.58 um and VDD 6.2 um east of it in the first pair, so the last VDD strap ends 5.26 um inside the core (release 1.1).
 Inside the block, horizontal Metal5 straps cross every macro and connect to the macros' Metal4 supply pins, and Metal1 rails feed the standard cells.
 The macros' VDD! and VDDARRAY! are both on VDD.
 
 The chip's TopMetal2 grid connects to the TopMetal1 straps wherever the two cross.
 The specification assumes chip straps at a pitch of 150 um, and limits the static IR drop to 3 % of the supply on each rail, from the chip's supply pads to the cells.
 The sign-off IR check of the block feeds each net only at the 432 points where such chip straps would cross its TopMetal1 straps, so its figure is the drop inside the block alone.
-The block takes 0.16 % on VDD (1.94 mV) and 0.12 % on VSS (1.44 mV) of the 3 % (final run).
+The block takes 0.23 % on VDD (2.78 mV) and 0.18 % on VSS (2.21 mV) of the 3 % (release 1.1).
 The chip's grid, its vias to the TopMetal1 straps and the pads take the rest.
 
-At full load the block takes 174.0 mW at the typical corner, 167.4 mW in the standard cells and 6.6 mW in the macros, or about 145 mA from 1.20 V (final run, own power script, activity of the testbench's ``+test=workload`` run on the routed netlist; signoff's power group reads 174.3 mW).
-With receive off and every clock running, the standard cells take 3.1 mW, 1.9 % of their full-load power (final run).
+At full load the block takes 174.0 mW at the typical corner, 167.4 mW in the standard cells and 6.6 mW in the macros, or about 145 mA from 1.20 V (release 1.1, own power script, activity of the testbench's ``+test=workload`` run on the routed netlist; signoff's power group reads 174.2 mW).
+With receive off and every clock running, the standard cells take 3.2 mW, 1.9 % of their full-load power (release 1.1).
 
 Clocks
 ------
@@ -139,7 +140,7 @@ Modes and scan
 In test mode every root gate is open, every reset synchronizer passes its port straight through and both ports of every macro are disabled.
 The resets are held high during shift, so shifting never resets a domain.
 Every flop is a scan flop, and each chain stays in one clock domain.
-The chains below were traced through the placed netlist and shifted through in the routed one (final run), 12 chains of 12,664 flops in all.
+The chains below were traced through the placed netlist and shifted through in the routed one (release 1.1), 12 chains of 12,664 flops in all.
 
 .. list-table::
    :header-rows: 1
@@ -149,7 +150,7 @@ The chains below were traced through the placed netlist and shifted through in t
      - Flops
    * - ``core_scan_in[i]`` to ``core_scan_out[i]``, i = 0 to 7
      - ``core_clk``
-     - 1,528 to 1,531 (1,530 on chains 0, 4 and 6, 1,531 on chain 2, 1,528 on chain 3, 1,529 on the others)
+     - 1,527 to 1,532 (1,530 on chains 0, 2 and 4, 1,529 on chains 1, 3 and 5, 1,532 on chain 6, 1,527 on chain 7)
    * - ``antN_scan_in`` to ``antN_scan_out``, N = 0 to 3
      - ``antN_clk``
      - 107 each
