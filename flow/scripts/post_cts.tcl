@@ -198,57 +198,6 @@ foreach net [$block getNets] {
 }
 utl::info FLW 952 "$moved registers moved from upper tree nets to leaves"
 
-# tree buffers across a macro
-# the tree builder can leave a buffer in one lane's channel that drives only leaves in the channel below the
-# next macro, whose wire then detours over that macro, so such a buffer moves to the centre of its loads
-set macro_boxes {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    lappend macro_boxes [$inst getBBox]
-  }
-}
-set moved 0
-foreach inst [$block getInsts] {
-  if {![string match clkbuf_* [$inst getName]] || [[$inst findITerm X] getNet] eq "NULL"} {
-    continue
-  }
-  set xs {}
-  set ys {}
-  foreach iterm [[[$inst findITerm X] getNet] getITerms] {
-    if {[$iterm isInputSignal]} {
-      lassign [$iterm getAvgXY] found x y
-      lappend xs $x
-      lappend ys $y
-    }
-  }
-  if {![llength $xs]} {
-    continue
-  }
-  set centre_x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
-  set centre_y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
-  lassign [[$inst findITerm A] getAvgXY] found x y
-  set across 0
-  set inside 0
-  foreach box $macro_boxes {
-    if {$centre_x <= [$box xMin] || $centre_x >= [$box xMax]} {
-      continue
-    }
-    if {$centre_y > [$box yMin] && $centre_y < [$box yMax]} {
-      set inside 1
-    }
-    if {($y > [$box yMax] && [tcl::mathfunc::max {*}$ys] < [$box yMin])
-        || ($y < [$box yMin] && [tcl::mathfunc::min {*}$ys] > [$box yMax])} {
-      set across 1
-    }
-  }
-  if {$across && !$inside} {
-    $inst setLocation [expr {$centre_x - [[$inst getMaster] getWidth] / 2}] $centre_y
-    $inst setPlacementStatus PLACED
-    incr moved
-  }
-}
-utl::info FLW 954 "$moved tree buffers moved across a macro to their loads"
-
 # buffers with far loads, by the span that buffering.tcl uses for the read-data registers
 source [file join [file dirname [info script]] net_span.tcl]
 set stronger [[ord::get_db] findMaster sg13g2_buf_2]
