@@ -118,7 +118,7 @@ The tree builder left the level-9 buffer of ring 3's channel in ring 2's channel
                    0.001    2.650 ^ u_ring3.rd_data[26]$_DFF_P_/CLK (sg13g2_sdfrbpq_2)
 
 Its 0.425 pF of wire slows that buffer and, through the slew it passes on, the leaf buffers behind it.
-The tree hook now moves any tree buffer whose loads all lie beyond a macro from it to the centre of those loads (3f13ab6, 2 buffers), and the flow runs again from the tree stage (run C below).
+A tree hook that moves such a buffer to its loads was tried in run C below and taken out again.
 
 **Setup.**
 The worst path moved from branch 3's NCO phase (+0.1151 ns at 1.0, +0.495 ns now) to branch 1's matched-filter threshold (+0.0772 ns, +1.159 ns at 1.0 from another startpoint).
@@ -135,7 +135,22 @@ The lists are ``make path-causes`` (build/flow/path_causes) on each release's ro
 Run C
 -----
 
-RUNC_PLACEHOLDER
+Run C started from run A's placement (3f13ab6, the flow's stages redone from the tree stage in a clone with run A's placed database) with a tree hook that moves any tree buffer whose loads all lie beyond a macro from it to the centre of those loads.
+It moved two buffers, and the flow reached GDS with no global-route overflow (-0.337 ns at global route after repair, as in run A) and +0.086 ns of setup and +0.050 ns of hold after the ECO in the flow's own view.
+The own scripts read:
+
+.. code-block:: text
+
+    FLW-0954 2 tree buffers moved across a macro to their loads
+    clock core: 12244 sinks (8 macro pins), latency 1.754 to 2.455 ns, skew 0.701 ns (limit 0.6), insertion 2.455 ns (limit 2.7): fail
+      latest   u_ring3.rd_data[26]$_DFF_P_/CLK
+    clock ant1: 109 sinks (2 macro pins), latency 1.343 to 1.943 ns, skew 0.600 ns (limit 0.5), insertion 1.943 ns (limit 2.7): fail
+      latest   u_ring1.u_ram23.u_macro/A_CLK
+    UTILIZATION PASS: cells and macros 52.58 % of the core (window 52.0 to 53.0 %)
+
+The core skew fell by only 0.076 ns, and the second buffer that moved was on lane 1's tree, whose macro clock then arrived 0.6 ns after its earliest register.
+The hook was taken out again (97000b9), and run C's signoff was not run.
+The core skew at the new outline stays open: ring 3's channel is reached by the core tree only across lane 3's upper macro or around the column, and a fix must keep the buffers of the lane trees where they are.
 
 Before and after
 ----------------
