@@ -171,3 +171,21 @@ Up to the placement they use placement parasitics and ideal clocks, from the clo
      - 0
      - 0 (862 rules)
      - database equal to the tenth pass's
+   * - `release 1.1 run A <release_1_1.rst>`_, clean clone, ``make signoff``
+     - edea080, ECO again on 3fbe48f, signed off on f19aa6b
+     - ECO stage, GDS, ``signoff run --record`` (OPEN, mutants only; own clock-tree script fails on core skew 0.777 ns)
+     - +0.07722
+     - 0
+     - +0.0565
+     - 0
+     - 0 (862 rules)
+     - 52.57% utilization, die 2692.32 x 1795.50 um, wire 4.41 m
+   * - `release 1.1 run C <release_1_1.rst>`_, from run A's placement
+     - 3f13ab6
+     - ECO stage, GDS, own clock-tree script only (core skew 0.701 ns, lane 1 0.600 ns), hook taken out
+     - +0.086 (flow's view)
+     - 0
+     - +0.050 (flow's view)
+     - 0
+     - not run
+     - 52.58% utilization
