@@ -234,7 +234,8 @@ Bench runs are named by their plusarg, and flow runs by the report that shows th
    * - F7
      - The core clock pin is 2978 um from the farthest read-data register, which puts the core tree's insertion at an estimated 2.1 to 2.3 ns against the limit of 2.7 ns.
      - minor
-     - No change, since release 1.0 measured 2.259 ns on a larger die, and the clock-tree script measures every tree.
+     - No change before the run, since release 1.0 measured 2.259 ns on a larger die.
+       Release 1.1 run A measured 2.524 ns, within the limit, but a core skew of 0.777 ns against 0.6 behind a tree buffer whose net crosses a macro to ring 3's channel, which is open (run record Release 1.1, area recovery).
      - ``scripts/clock_trees.tcl`` on release 1.1 run A
    * - F8
      - The region check requires 80 % of each region's planned units inside it, and the plan itself expects the gap to hold less, because matched filters 0 and 3 and the combiner follow the data path into the band above it.
