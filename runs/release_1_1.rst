@@ -104,7 +104,19 @@ Of the own scripts, the clock-tree script failed on the core tree, and region de
       latest   u_ring3.rd_data[26]$_DFF_P_/CLK
     REGION FAIL: gap, band_above_gap; largest density deviation +1.8 points in band_above_east (margin 3.0), least share of planned units inside 68.1 % in gap (at least 80 %)
 
-Gray buses, four-state, scan shift, idle power, utilization, macro hold and the views' read-back passed.
+Gray buses, four-state, scan shift, idle power, utilization, macro hold and the views' read-back passed:
+
+.. code-block:: text
+
+    GRAY PASS: 8 of 8 buses pass at the slow and fast corners; worst delay 0.818 ns (limit 5.0), worst spread 0.497 ns (limit 1.5)
+    SCAN PASS: 12 of 12 chains shift 64 bits through, 12664 flops, longest chain 1532
+    POWER PASS: idle 3.160 mW is 1.9 % of full load 167.354 mW in the standard cells (limit 15.0 %)
+    UTILIZATION PASS: cells and macros 52.57 % of the core (window 52.0 to 53.0 %)
+    MACRO HOLD PASS: 16 of 16 macro and corner results pass; worst hold slack 0.057 ns at u_ring1.u_ram23.u_macro/A_DIN[3], fast corner (limit 0.000), 416 inputs timed
+
+The core chains hold 1,530, 1,529, 1,530, 1,529, 1,530, 1,529, 1,532 and 1,527 flops (chains 0 to 7) and each lane chain 107.
+Signoff's power group reads 174.23 mW, 6.67 mW of it in the macros.
+The committed LEF puts the lane pins at x = 844.80 to 897.60, 1161.60 to 1214.40, 1477.92 to 1530.72 and 1794.72 to 1847.52 um, and the IR feed points put the last VDD strap's centre at x = 2675.88 um, so that strap ends 5.26 um inside the core's east edge at 2682.24 um.
 
 **Core skew.**
 All 34 sinks above 2.3 ns of arrival at the slow corner are ring 3's read-data registers and the B clocks of rings 2 and 3.
@@ -156,7 +168,8 @@ Before and after
 ----------------
 
 Release 1.0 is the final run of 1.0 (run record Tenth pass, clean-clone sign-off), and release 1.1 is run A.
-Both ran on the same machine, but run A shared it with a mutants-only run during synthesis and placement and with run B and the path lists during its detailed route, so its stage times are given only as measured.
+Both ran on the same machine, but run A shared it with a mutants-only run during synthesis and placement and with eight path-list sessions of the 1.0 database during its tree stage, so its stage times are given only as measured.
+Run A's signoff shared the machine with run B's flow.
 
 .. list-table::
    :header-rows: 1
