@@ -26,7 +26,7 @@ OPENROAD_RUN = $(OPENROAD) -exit -no_init -threads $(NUM_CORES)
 SYNTH_INPUTS = $(ROOT)/flow/config.mk $(ROOT)/constraints/func.sdc $(sort $(wildcard $(RTL_DIR)/*.sv))
 FLOORPLAN_INPUTS = $(addprefix $(HOOKS)/,outline.tcl scan_replace.tcl pins.tcl floorplan.tcl clock_roots.tcl pdn.tcl tracks.tcl fastroute.tcl)
 PLACE_INPUTS = $(addprefix $(HOOKS)/,channels.tcl ties.tcl scan_stitch.tcl buffering.tcl net_span.tcl supplies.tcl)
-CTS_INPUTS = $(addprefix $(HOOKS)/,cts.tcl post_cts.tcl net_span.tcl)
+CTS_INPUTS = $(addprefix $(HOOKS)/,cts.tcl channel_clock.tcl post_cts.tcl net_span.tcl)
 ROUTE_INPUTS = $(addprefix $(HOOKS)/,fastroute.tcl rails.tcl route_repair.tcl sram_inputs.tcl antennas.tcl antenna_margin.tcl)
 FINISH_INPUTS = $(ROOT)/flow/config.mk
 
@@ -85,6 +85,18 @@ place: place-stage
 	DATABASE=$(RESULTS)/3_place.odb MODE_SDC=$(ROOT)/constraints/func.sdc GRID=1 $(OPENROAD_RUN) $(ROOT)/scripts/check_place.tcl
 	DATABASE=$(RESULTS)/3_place.odb MODE_SDC=$(ROOT)/constraints/shift.sdc $(OPENROAD_RUN) $(ROOT)/scripts/check_place.tcl
 	python3 $(ROOT)/scripts/check_exceptions.py $(RESULTS)/3_place.sdc
+
+# global route alone, to judge a tree or placement change before detailed routing
+.PHONY: global-route
+global-route: cts-stage
+	$(ORFS) do-5_1_grt
+
+# core clock latency by region of the floorplan, on the tree stage's database unless DATABASE is given
+.PHONY: clock-regions
+clock-regions: cts-stage
+	for corner in slow fast; do \
+	  DATABASE=$${DATABASE:-$(RESULTS)/4_cts.odb} CORNER=$$corner $(OPENROAD_RUN) $(ROOT)/scripts/clock_regions.tcl || exit 1; \
+	done
 
 .PHONY: check-floorplan
 check-floorplan: place-stage

@@ -204,6 +204,12 @@ proc load_parasitics {spef_variable {require_placement 0}} {
     require_annotation "the extraction"
     return "extracted from the routing with the platform's typical rules"
   }
+  # a global-routed database keeps its routes, and timing after global route reads them as the flow does
+  if {[grt::have_routes]} {
+    uplevel #0 [list source $flow_home/platforms/ihp-sg13g2/setRC.tcl]
+    estimate_parasitics -global_routing
+    return "estimated from the global routes (no detailed routing, no SPEF)"
+  }
   if {$require_placement && !$placed} {
     fail_early "the database is not placed and no SPEF is given"
   }

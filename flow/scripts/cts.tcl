@@ -52,3 +52,7 @@ foreach inst [$block getInsts] {
   }
 }
 utl::info FLW 941 "[llength $::macro_clock_pins] macro clock pins wait for the register tree"
+
+# core registers in the ring channels off the builder, for the channel branches of post_cts.tcl
+source [file join [file dirname [info script]] channel_clock.tcl]
+channel_detach_core_sinks

@@ -75,18 +75,17 @@ repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -sequence "sizeup,swap,buffer"
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 
-# weak buffers on long nets
+# weak buffers on long nets (net_span.tcl)
 # repair_design sees wire-load estimates for the nets it creates, so a buffer it adds near a driver can break the
-# slew limit at far SRAM pins once routed
+# slew limit at far SRAM pins once routed; only the buffers that the repairs above added are looked at
 source $::env(HOOKS)/net_span.tcl
-set upsized 0
-foreach inst [$block getInsts] {
-  if {![dict exists $masters [$inst getName]] && [[$inst getMaster] getName] eq "sg13g2_buf_1"
-      && [net_span [[$inst findITerm X] getNet]] > 300.0} {
-    $inst swapMaster [[ord::get_db] findMaster sg13g2_buf_4]
-    incr upsized
+set added [lmap inst [$block getInsts] {
+  if {[dict exists $masters [$inst getName]]} {
+    continue
   }
-}
+  set inst
+}]
+set upsized [upsize_far_buffers $added sg13g2_buf_4]
 utl::info FLW 982 "$upsized new buffers with loads over 300 um away take sg13g2_buf_4"
 
 # legal positions for new and resized cells only

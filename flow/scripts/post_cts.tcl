@@ -1,5 +1,8 @@
-# macro clock pins onto the register tree
+# the ring channels' core branches, with the channel macros' core clock pins (channel_clock.tcl)
 set block [ord::get_db_block]
+set joined [channel_build_branches $::macro_clock_pins]
+
+# the other macro clock pins onto the register tree
 
 proc tree_leaves {root} {
   set leaves {}
@@ -29,6 +32,9 @@ proc tree_leaves {root} {
 }
 
 foreach entry $::macro_clock_pins {
+  if {$entry in $joined} {
+    continue
+  }
   lassign $entry name pin root
   set iterm [[$block findInst $name] findITerm $pin]
   lassign [$iterm getAvgXY] found x y
@@ -198,23 +204,12 @@ foreach net [$block getNets] {
 }
 utl::info FLW 952 "$moved registers moved from upper tree nets to leaves"
 
-# buffers with far loads, by the span that buffering.tcl uses for the read-data registers
+# the channel entries onto the built tree (channel_clock.tcl)
+channel_hang_entries
+
+# buffers with far loads (net_span.tcl)
 source [file join [file dirname [info script]] net_span.tcl]
-set stronger [[ord::get_db] findMaster sg13g2_buf_2]
-set upsized 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "sg13g2_buf_1"} {
-    continue
-  }
-  set output [[$inst findITerm X] getNet]
-  if {$output eq "NULL" || [$output getSigType] eq "CLOCK"} {
-    continue
-  }
-  if {[net_span $output] > 300.0} {
-    $inst swapMaster $stronger
-    incr upsized
-  }
-}
+set upsized [upsize_far_buffers [$block getInsts] sg13g2_buf_2]
 utl::info FLW 953 "$upsized buffers with pins over 300 um apart take sg13g2_buf_2"
 
 # port budgets against the built tree, then repair
