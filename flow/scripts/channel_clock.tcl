@@ -318,15 +318,15 @@ proc ::branch_latencies {entry} {
   return [list [tcl::mathfunc::min {*}$latencies] [tcl::mathfunc::max {*}$latencies]]
 }
 
-# an entry hangs on a net whose driver lies within this many um of the mouth, since a longer clock wire
-# unbuffered costs more than a tree level (0.25 ps for each um squared at the placement estimate's clock RC)
-set ::channel_reach 800.0
+# an entry hangs on a net whose driver lies within this many um of the mouth; the feed to the mouth has a tap
+# buffer beside that driver and a repeater halfway, so that no feed wire is longer than the builder's 500 um
+set ::channel_reach 1000.0
 
-# each entry onto the tree net whose driver's arrival, plus a tap buffer, the wire to the mouth and the branch's own
-# delay, meets the middle of the other core sinks' latencies
-# The tap stands beside the net's driver and drives the wire to the mouth, so that the tree's own sinks under that
-# net see one more buffer input rather than the wire. The driver lies on the gap's side of the mouth, so the wire
-# stays out of the columns, a net takes two taps at most, and the fanout limit of eight holds.
+# each entry onto the tree net whose driver's arrival, plus the feed to the mouth and the branch's own delay, meets
+# the middle of the other core sinks' latencies
+# The feed's tap stands beside the net's driver, so that the tree's own sinks under that net see one more buffer
+# input rather than the wire. The driver lies on the gap's side of the mouth, so the feed stays out of the columns,
+# a net takes two taps at most, and the fanout limit of eight holds.
 proc ::channel_hang_entries {} {
   set block [ord::get_db_block]
   set ::channel_root_net [$block findNet $::channel_core_net]
@@ -339,6 +339,7 @@ proc ::channel_hang_entries {} {
   set boxes [lmap channel [channel_list] {dict get $channel box}]
   set ::channel_branch_sinks [dict create]
   set taps [dict create]
+  set repeaters [dict create]
   foreach item $::channel_entries {
     lassign $item name entry channel
     foreach iterm [branch_sinks $entry] {
@@ -346,20 +347,22 @@ proc ::channel_hang_entries {} {
     }
     lassign [dict get $channel mouth] x y
     set tap [new_clock_buffer [$entry getName]_tap [string map {clkbuf_ clknet_} [$entry getName]]_tap $x $y]
-    [$entry findITerm A] connect [[$tap findITerm X] getNet]
+    set repeater [new_clock_buffer [$entry getName]_feed [string map {clkbuf_ clknet_} [$entry getName]]_feed $x $y]
+    [$repeater findITerm A] connect [[$tap findITerm X] getNet]
+    [$entry findITerm A] connect [[$repeater findITerm X] getNet]
     dict set taps $name $tap
+    dict set repeaters $name $repeater
   }
   estimate_parasitics -placement
   sta::find_timing
 
-  # first guesses: a branch of two buffers, a tap of 0.1 ns, and a wire of 0.3 ps a micron from the tap to the mouth
+  # first guesses: a branch of two buffers, and a feed of two buffers and 0.2 ps for each um to the mouth
   set branch_delay [dict create]
-  set tap_delay [dict create]
-  set wire_per_um [dict create]
+  set feed_delay [dict create]
+  set wire_per_um 0.0002
   foreach item $::channel_entries {
     dict set branch_delay [lindex $item 0] 0.35
-    dict set tap_delay [lindex $item 0] 0.1
-    dict set wire_per_um [lindex $item 0] 0.0003
+    dict set feed_delay [lindex $item 0] 0.2
   }
   set hung [dict create]
   for {set round 0} {$round < 6} {incr round} {
@@ -385,7 +388,7 @@ proc ::channel_hang_entries {} {
       lassign [dict get $channel mouth] mouth_x mouth_y
       lassign [dict get $channel box] x_lo y_lo x_hi y_hi
       set gap_side [expr {$mouth_x == $x_hi ? 1 : -1}]
-      set wanted [expr {$target - [dict get $branch_delay $name] - [dict get $tap_delay $name]}]
+      set wanted [expr {$target - [dict get $branch_delay $name] - [dict get $feed_delay $name]}]
       set best ""
       foreach candidate $candidates {
         lassign $candidate net x y arrival
@@ -404,7 +407,7 @@ proc ::channel_hang_entries {} {
         if {$loads >= 8 || $others >= 2 || ($x - $mouth_x) * $gap_side < 0 || $distance > $::channel_reach} {
           continue
         }
-        set miss [expr {abs($arrival + [dict get $wire_per_um $name] * $distance - $wanted)}]
+        set miss [expr {abs($arrival + $wire_per_um * $distance - $wanted)}]
         # the net it hangs on keeps it unless another is better by more than 30 ps, so that the rounds settle
         if {[dict exists $hung $name] && [dict get $hung $name] eq $net} {
           set miss [expr {$miss - 0.03}]
@@ -427,13 +430,15 @@ proc ::channel_hang_entries {} {
         $input connect $best
         set master [$tap getMaster]
         $tap setLocation [expr {int($best_x - [$master getWidth] / 2)}] [expr {int($best_y - [$master getHeight] / 2)}]
+        [dict get $repeaters $name] setLocation [expr {int(($best_x + $mouth_x) / 2 - [$master getWidth] / 2)}] \
+          [expr {int(($best_y + $mouth_y) / 2 - [$master getHeight] / 2)}]
         dict set hung $name $best
         set changed 1
       }
     }
     estimate_parasitics -placement
     sta::find_timing
-    # the branch's own delay, the tap's and the wire's, as they now stand
+    # the branch's own delay and the feed's, as they now stand
     foreach item $::channel_entries {
       lassign $item name entry channel
       set tap [dict get $taps $name]
@@ -443,15 +448,13 @@ proc ::channel_hang_entries {} {
           set driver_arrival [rise_latency [iterm_pin $iterm]]
         }
       }
-      set tap_output [rise_latency [iterm_pin [$tap findITerm X]]]
       set input [rise_latency [iterm_pin [$entry findITerm A]]]
       lassign [branch_latencies $entry] low high
       dict set branch_delay $name [expr {($low + $high) / 2 - $input}]
-      dict set tap_delay $name [expr {$tap_output - $driver_arrival}]
-      lassign [[$tap findITerm X] getAvgXY] found x y
+      lassign [[$tap findITerm A] getAvgXY] found x y
       lassign [dict get $channel mouth] mouth_x mouth_y
-      set distance [expr {max(50.0, (abs($x - $mouth_x) + abs($y - $mouth_y)) / double($dbu))}]
-      dict set wire_per_um $name [expr {max(0.0001, ($input - $tap_output) / $distance)}]
+      set distance [expr {(abs($x - $mouth_x) + abs($y - $mouth_y)) / double($dbu)}]
+      dict set feed_delay $name [expr {$input - $driver_arrival - $wire_per_um * $distance}]
     }
     if {!$changed && $round > 0} {
       break
