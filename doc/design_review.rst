@@ -7,6 +7,7 @@ Findings R1 to R12 come from the review of the first plan, and S1 to S5 from a s
 E1 to E5 come from a review of the combiner's entry register (commit 3a5f7f3), made from the requirements and the change alone, with bench runs of the RTL before and after it and of a variant with the strobe-to-sum delay left at 22 cycles.
 E6 to E10 come from a review of the CCK correlator's term register (commit a9bb468), made from the requirements and the change alone, with bench runs before and after it, a cycle monitor on five bench runs (1,368 CCK symbols), and a four-state simulation of the old and new correlators side by side under random resets and restarts, which is not kept in the repository.
 F1 to F10 come from a review of the floorplan of release 1.1, made from the requirements and the specification's floorplan section alone, with the kit's macro and cell data and one scratch floorplan of the planned outline outside the repository, and with no timing, routing or IR run.
+G1 to G10 come from a review of the core tree's channel branches of release 1.1, made from the requirements and the specification's sections on clocks, crossings, floorplan, outline and power grid alone, with Elmore estimates from the kit's Liberty tables and the platform's wire RC, and with no place-and-route run.
 A finding is serious when a frame, a register access or a sign-off check would fail, and minor when only a figure or a table of the plan was wrong.
 
 Bench runs are named by their plusarg, and flow runs by the report that shows the result.
@@ -252,3 +253,66 @@ Bench runs are named by their plusarg, and flow runs by the report that shows th
      - minor
      - The plan rounds to whole percents within the check's margin of 3 points, and the band above the gap holds the CCK bank and the maximum search, whose density the placer chose at release 1.0.
      - ``scripts/region_density.tcl`` on release 1.1 run A
+   * - G1
+     - The plan gives no latency for the ungated side of the core root.
+       Left as a short tree of its own it would arrive near 0.6 ns against 1.94 to 2.41 ns for the gated sinks, a core skew of about 1.8 ns, and would need about 1.2 ns of hold delay on every configuration bit.
+     - serious
+     - The tree builder already balances the ungated side to the gated one with delay buffers (14 ``sg13g2_buf_16`` on ``core_clk_regs``), and its sinks are the earliest of the core at 1.94 to 1.99 ns.
+       The specification now says so.
+     - ``scripts/clock_trees.tcl`` and ``scripts/clock_regions.tcl`` at the tree stage and after global route of release 1.1 run A's rebuild and of the second round's tree runs
+   * - G2
+     - The entries are fitted with the placement's clock wire RC (2.49 ohm and 0.145 fF a micron), but an outer entry's path is about 0.27 ns of bare wire.
+       If its feed and channel nets are routed on Metal5 the outer sinks arrive up to 0.33 ns earlier against the builder's sinks, and the core skew reaches 0.69 ns.
+       An outer entry hung directly on a second-level net adds 0.13 pF there and delays every sink under it by about 0.04 ns.
+     - serious
+     - Each entry now hangs through a tap buffer beside the tree net's driver and a repeater halfway to the mouth, so that the tree's net sees one buffer input and no feed wire exceeds 500 um.
+       A refit after global route was not made, because the flow's global route is one step with no hook between routing and the database it writes.
+       The drift from the tree stage to global route was measured on a tree run without taps: the outer channel halves came up to 0.08 ns earlier and the builder's sinks up to 0.09 ns later, and the skew fell from 0.552 to 0.455 ns.
+     - ``scripts/clock_regions.tcl`` at the tree stage and after global route (run record Release 1.1, second round), and the clock-tree script at sign-off of the release run
+   * - G3
+     - The insertion budget holds at the tree stage, with 0.29 ns of margin at the slow corner, but the plan does not say where its latencies start.
+       From the root buffer's output they would read 0.45 to 0.56 ns less, and a table read that way would hide a miss.
+     - none
+     - The specification now states that latencies run from the clock port through the root gate and its buffer, as the clock-tree script measures them.
+     - ``scripts/clock_trees.tcl`` at sign-off of the release run
+   * - G4
+     - Holding ``scan_en`` at 1 does not take the functional D checks out of the shift mode, so if the shift mode related the five clocks, the 11 lane-to-core synchronizer inputs of each lane would read -0.05 to -0.5 ns of hold at the fast corner.
+     - serious
+     - The shift mode's constraints bound every crossing at 5 ns without latency and make its hold a false path, because the clocks are asynchronous, exactly as in the functional mode.
+       The channel branches do not change this.
+     - sign-off timing in the ``shift`` mode at the fast corner, release run
+   * - G5
+     - Hold within a core chain holds: a direct hop tolerates 0.20 ns of late capture clock at the fast corner, and the worst neighbouring pair needs about 0.16 ns of repair.
+       Hops into a channel add wire on the safe side.
+     - none
+     - The functional hold repair already sees every scan hop, since the scan-data checks carry no mode condition, and the scan ports carry a quarter-period input and output delay in the shift mode.
+     - sign-off hold in the ``shift`` mode and ``scripts/scan_shift`` through every chain, release run
+   * - G6
+     - The lanes capture on both edges, so one chain a lane in one clock domain may need two chains a lane under the scan tool's rule of one edge a chain.
+     - minor
+     - The scan-shift simulation shifts each lane chain through whole, and the placed design holds 12 chains (eight core and one a lane), so the plan's count stands.
+     - ``scripts/scan_shift`` and the floorplan check, release run
+   * - G7
+     - The lane trees were left alone on the strength of their skew before the core branches shared the channels, and the plan gives no lane latency.
+       If the capture flops were balanced to about 1.44 ns, input hold at the lane data pins could miss by 0.1 to 0.2 ns at the slow corner.
+     - minor
+     - Lane latency and skew are measured again on every tree run of the second round and on the release run, and hold at the lane data inputs is part of sign-off timing in both modes.
+     - ``scripts/clock_trees.tcl`` on the second round's tree runs and the release run
+   * - G8
+     - The plan named the root gate but not its buffer, and ``sg13g2_slgcp_1`` alone takes 1.46 ns into 0.3 pF.
+     - minor
+     - The flow puts an ``sg13g2_buf_16`` beside every root gate, and the specification now names it.
+       The gate's enable keeps about 3.9 ns of setup.
+     - sign-off clock-gating and timing checks, release run
+   * - G9
+     - The macros' B_CLK pins on the channel branch hold: the read path keeps about 0.58 ns after derate, or 0.25 ns if the outer half drifts as in G2.
+       The macro inputs' hold times of 0.85 to 1.0 ns at the slow corner draw hold repair on every driven macro input.
+     - none
+     - No change, and the own macro-hold script keeps its check on every macro input.
+     - ``scripts/macro_hold.tcl`` and sign-off timing, release run
+   * - G10
+     - The strips of 21.79 um between the two lanes of a column open only to the gap like the channels, and a sink placed there could be reached only around a macro, about 0.3 ns late.
+     - serious
+     - The floorplan hook already blocks each strip whole, so no cell is placed there, and the specification now says so.
+       Run A's late net ran across lane 3's upper macro between channels 2 and 3, not into a strip.
+     - the floorplan check and ``scripts/clock_regions.tcl``, which fails on any core sink outside the planned regions, release run

@@ -314,7 +314,7 @@ Clocks, resets and modes
      - 22.7273 ns, both edges used
      - asynchronous to core and to each other
 
-Each of the five clock trees has one root gate (``drx_clock_gate`` around ``sg13g2_slgcp_1``).
+Each of the five clock trees has one root gate (``drx_clock_gate`` around ``sg13g2_slgcp_1``), with an ``sg13g2_buf_16`` beside it that drives the tree, since the gate alone cannot drive a trunk.
 The ungated side of the core root holds the configuration link and registers, receive control, the byte-stream output and the core reset synchronizer, so a register read is answered while receive is off.
 The ungated side of each lane root holds that lane's enable and reset synchronizers.
 The test enable of every root gate is held open in test mode.
@@ -322,6 +322,38 @@ The test enable of every root gate is held open in test mode.
 When ``rx_enable`` is cleared, receive control first ends a frame in progress with an aborted trailer and then closes the core gate.
 The pointer synchronizers and status bits on the gated side then hold their last values.
 While receive is off and for four cycles after the gate opens, receive control holds a restart level that returns every gated unit to search.
+
+The core tree is built by the flow's tree builder everywhere but in the ring channels.
+A channel is closed by its two macros above and below and by the core edge at its outer end, so it can be reached only through its inner mouth in the gap, and a builder that clusters sinks by position alone reached ring 3's channel across lane 3's upper macro in release 1.1's first run.
+The core sinks of each channel (its 64 read-data registers, any other core register placed there, and the B_CLK pins of its two macros) are therefore taken off the core tree before the builder runs, and each channel gets a branch of its own.
+The branch has two entry buffers at the mouth, one for the inner and one for the outer half of the channel.
+Each entry drives the leaf buffers of its half, at most eight registers a leaf, and the B_CLK buffers of the macros whose pins fall in that half, so every channel sink is two buffers below its entry.
+Each entry is then hung on the tree that the builder made, through a feed of two buffers from the net whose arrival, plus the feed and the branch's own delay, comes nearest the middle of the other core sinks' latencies.
+The feed starts with a tap buffer beside that net's driver, which keeps the wire off the tree's own net, and has a repeater halfway to the mouth, so that no feed wire is longer than the builder's buffer distance of 500 um.
+The driver must lie on the gap's side of the mouth and within 1,000 um of it, so the feed stays out of the columns, a net takes two taps at most, and the fanout limit of eight holds.
+The builder's trunk is not rebalanced, and the entries are fitted to its arrivals instead.
+The ungated side of the core root is balanced to the gated side by the builder's own delay buffers (14 ``sg13g2_buf_16`` in release 1.1), and the strip of 21.79 um between the two lanes of a column is blocked whole, so no core sink lies behind a macro outside the channels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part of the core tree
+     - Expected latency at the slow corner
+   * - builder's tree to the registers outside the channels
+     - 1.94 to 2.38 ns
+   * - inner entry to its sinks (wire of up to 350 um along the channel)
+     - 0.29 to 0.33 ns
+   * - outer entry to its sinks (wire of 350 to 700 um along the channel)
+     - 0.47 to 0.51 ns
+   * - tree to an entry, through a net of the first or second level and the feed
+     - 1.58 to 1.84 ns
+   * - channel sinks
+     - 2.02 to 2.36 ns
+
+Latencies run from the clock port and include the root gate and its buffer.
+The figures are estimates from the placement's wire model at the tree stage of release 1.1's second round.
+The channel sinks then arrive within the spread of the other core sinks, and the core skew is set by the builder's own tree.
+The lane trees are left to the builder, because their skew in release 1.1's first run was 0.23 ns or less against 0.5.
 
 Every domain has its own active-low asynchronous reset, released through ``drx_reset_sync`` on its own clock.
 In test mode each reset synchronizer passes its port straight through.
