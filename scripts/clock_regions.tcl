@@ -13,15 +13,12 @@ require_database
 if {![info exists ::env(CORNER)]} {
   set ::env(CORNER) slow
 }
-set corner $::env(CORNER)
-read_libraries $corner
-read_design
-unset_timing_derate
-set_propagated_clock [all_clocks]
-puts "corner $corner: parasitics [load_parasitics SPEF_[string toupper $corner]]"
+# derates are removed, so the figures are the trees' own delays, as the clock-tree script reads them
+set corner [open_corner]
 if {![has_clock_tree]} {
   fail_early "the database has no clock tree"
 }
+unset_timing_derate
 sta::find_timing
 
 set block [ord::get_db_block]
