@@ -68,6 +68,69 @@ foreach inst [$block getInsts] {
   dict set masters [$inst getName] [list [[$inst getMaster] getName] [$inst getPlacementStatus]]
 }
 
+# delay lines
+# the tree stage's setup repair leaves runs of single-load sg13g2_buf_1 in series (34 runs of up to 32 in release
+# 1.1's release run), which add up to 3 ns to setup paths and drive nothing else, so runs of three or more are
+# removed before the repairs below, whose hold repair restores any delay that hold needed
+proc single_load_buffer {inst} {
+  if {[[$inst getMaster] getName] ne "sg13g2_buf_1"} {
+    return 0
+  }
+  set net [[$inst findITerm X] getNet]
+  if {$net eq "NULL" || [llength [$net getBTerms]]} {
+    return 0
+  }
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+      set load [$iterm getInst]
+    }
+  }
+  return [expr {$loads == 1 ? $load : 0}]
+}
+set delay_line {}
+set lines 0
+foreach inst [$block getInsts] {
+  if {[single_load_buffer $inst] eq 0} {
+    continue
+  }
+  set driver ""
+  foreach iterm [[[$inst findITerm A] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver ne "" && [single_load_buffer $driver] ne 0} {
+    continue
+  }
+  set run {}
+  set member $inst
+  while {[set next [single_load_buffer $member]] ne 0} {
+    lappend run [$member getName]
+    set member $next
+  }
+  if {[llength $run] >= 3} {
+    lappend delay_line {*}$run
+    incr lines
+  }
+}
+# the last buffer's load moves to the line's input net, and the buffers and their nets go
+foreach name $delay_line {
+  set inst [$block findInst $name]
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm X] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
+utl::info FLW 983 "[llength $delay_line] buffers in $lines delay lines removed"
+
 # repairs
 remove_fillers
 global_route -start_incremental
