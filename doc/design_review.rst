@@ -268,7 +268,8 @@ Bench runs are named by their plusarg, and flow runs by the report that shows th
      - Each entry now hangs through a tap buffer beside the tree net's driver and a repeater halfway to the mouth, so that the tree's net sees one buffer input and no feed wire exceeds 500 um.
        A refit after global route was not made, because the flow's global route is one step with no hook between routing and the database it writes.
        The drift from the tree stage to global route was measured on a tree run without taps: the outer channel halves came up to 0.08 ns earlier and the builder's sinks up to 0.09 ns later, and the skew fell from 0.552 to 0.455 ns.
-     - ``scripts/clock_regions.tcl`` at the tree stage and after global route (run record Release 1.1, second round), and the clock-tree script at sign-off of the release run
+       With the feeds, run D's extraction put ring 0's outer half, fed from 885 um away, 0.1 ns ahead of the rest of the core, and the core skew read 0.386 ns.
+     - ``scripts/clock_regions.tcl`` at the tree stage and after global route of tree runs 2 and 5, and on run D's extraction (run record Release 1.1, channel clock entries and the release run)
    * - G3
      - The insertion budget holds at the tree stage, with 0.29 ns of margin at the slow corner, but the plan does not say where its latencies start.
        From the root buffer's output they would read 0.45 to 0.56 ns less, and a table read that way would hide a miss.

@@ -7,7 +7,8 @@ Signals are routed on Metal2 to Metal5 and the signal pins are on Metal4.
 The supply pins are on TopMetal1, and TopMetal2 is left to the chip.
 The eight ``RM_IHPSG13_2P_256x32_c2_bm_bist`` macros stand in two columns along the west and east edges.
 
-Figures marked (release 1.1) come from the routed database of release 1.1 run A, a ``make signoff`` from a clean clone of commit edea080 that restarted at the routed ECO on 3fbe48f and signed off f19aa6b, whose views are the committed ones, with a die of 2692.32 x 1795.50 um (run record Release 1.1, area recovery).
+Figures marked (release 1.1) come from the routed database of release 1.1 run A, a ``make signoff`` from a clean clone of commit edea080 that restarted at the routed ECO on 3fbe48f and signed off f19aa6b, with a die of 2692.32 x 1795.50 um (run record Release 1.1, area recovery).
+The committed views are those of release 1.1 run E (run record Release 1.1, channel clock entries and the release run), whose LEF equals run A's, so run A's pin and strap figures hold for them, while their timing arcs follow run E's clock tree.
 Figures marked (final run) come from the final run of release 1.0, a ``make signoff`` from a clean clone of commit f23e347, with a die of 2738.40 x 1825.74 um, and were not measured again.
 Figures marked (73a2f20) were measured on the routed database of commit 73a2f20, whose die was 2735.04 x 1821.96 um, and were not measured again.
 

@@ -189,3 +189,21 @@ Up to the placement they use placement parasitics and ideal clocks, from the clo
      - 0
      - not run
      - 52.58% utilization
+   * - `release 1.1 tree runs 1 to 5 <channel_clock.rst>`_, from run A's placement rebuilt
+     - 99401ab to a145931 (hook as it then stood)
+     - tree stage, and global route for runs 2 and 5 (core skew 0.392 ns slow, 0.419 ns fast after global route in run 5)
+     -
+     -
+     -
+     - 0
+     - not run
+     -
+   * - `release 1.1 run D <channel_clock.rst>`_, clean clone, ``make signoff``
+     - a145931
+     - ECO stage, GDS, signoff stopped by mistake before DRC and the record (slack fails on a delay line; own clock-tree script passes, core skew 0.386 ns)
+     - -0.03674
+     - -0.037
+     - +0.052 (flow's view)
+     - 0
+     - not reported
+     - 52.63% utilization (own script)
