@@ -275,45 +275,45 @@ Bench runs are named by their plusarg, and flow runs by the report that shows th
        From the root buffer's output they would read 0.45 to 0.56 ns less, and a table read that way would hide a miss.
      - none
      - The specification now states that latencies run from the clock port through the root gate and its buffer, as the clock-tree script measures them.
-     - ``scripts/clock_trees.tcl`` at sign-off of the release run
+     - ``scripts/clock_trees.tcl`` at sign-off of release 1.1 run E
    * - G4
      - Holding ``scan_en`` at 1 does not take the functional D checks out of the shift mode, so if the shift mode related the five clocks, the 11 lane-to-core synchronizer inputs of each lane would read -0.05 to -0.5 ns of hold at the fast corner.
      - serious
      - The shift mode's constraints bound every crossing at 5 ns without latency and make its hold a false path, because the clocks are asynchronous, exactly as in the functional mode.
        The channel branches do not change this.
-     - sign-off timing in the ``shift`` mode at the fast corner, release run
+     - sign-off timing in the ``shift`` mode at the fast corner, release 1.1 run E
    * - G5
      - Hold within a core chain holds: a direct hop tolerates 0.20 ns of late capture clock at the fast corner, and the worst neighbouring pair needs about 0.16 ns of repair.
        Hops into a channel add wire on the safe side.
      - none
      - The functional hold repair already sees every scan hop, since the scan-data checks carry no mode condition, and the scan ports carry a quarter-period input and output delay in the shift mode.
-     - sign-off hold in the ``shift`` mode and ``scripts/scan_shift`` through every chain, release run
+     - sign-off hold in the ``shift`` mode and ``scripts/scan_shift`` through every chain, release 1.1 run E
    * - G6
      - The lanes capture on both edges, so one chain a lane in one clock domain may need two chains a lane under the scan tool's rule of one edge a chain.
      - minor
      - The scan-shift simulation shifts each lane chain through whole, and the placed design holds 12 chains (eight core and one a lane), so the plan's count stands.
-     - ``scripts/scan_shift`` and the floorplan check, release run
+     - ``scripts/scan_shift`` and the floorplan check, release 1.1 run E
    * - G7
      - The lane trees were left alone on the strength of their skew before the core branches shared the channels, and the plan gives no lane latency.
        If the capture flops were balanced to about 1.44 ns, input hold at the lane data pins could miss by 0.1 to 0.2 ns at the slow corner.
      - minor
-     - Lane latency and skew are measured again on every tree run of the second round and on the release run, and hold at the lane data inputs is part of sign-off timing in both modes.
-     - ``scripts/clock_trees.tcl`` on the second round's tree runs and the release run
+     - Lane latency and skew are measured again on every tree run of the second round and on release 1.1 runs D and E, and hold at the lane data inputs is part of sign-off timing in both modes.
+     - ``scripts/clock_trees.tcl`` on the second round's tree runs and on release 1.1 runs D and E
    * - G8
      - The plan named the root gate but not its buffer, and ``sg13g2_slgcp_1`` alone takes 1.46 ns into 0.3 pF.
      - minor
      - The flow puts an ``sg13g2_buf_16`` beside every root gate, and the specification now names it.
        The gate's enable keeps about 3.9 ns of setup.
-     - sign-off clock-gating and timing checks, release run
+     - sign-off clock-gating and timing checks, release 1.1 run E
    * - G9
      - The macros' B_CLK pins on the channel branch hold: the read path keeps about 0.58 ns after derate, or 0.25 ns if the outer half drifts as in G2.
        The macro inputs' hold times of 0.85 to 1.0 ns at the slow corner draw hold repair on every driven macro input.
      - none
      - No change, and the own macro-hold script keeps its check on every macro input.
-     - ``scripts/macro_hold.tcl`` and sign-off timing, release run
+     - ``scripts/macro_hold.tcl`` and sign-off timing, release 1.1 run E
    * - G10
      - The strips of 21.79 um between the two lanes of a column open only to the gap like the channels, and a sink placed there could be reached only around a macro, about 0.3 ns late.
      - serious
      - The floorplan hook already blocks each strip whole, so no cell is placed there, and the specification now says so.
        Run A's late net ran across lane 3's upper macro between channels 2 and 3, not into a strip.
-     - the floorplan check and ``scripts/clock_regions.tcl``, which fails on any core sink outside the planned regions, release run
+     - the floorplan check and ``scripts/clock_regions.tcl``, which fails on any core sink outside the planned regions, release 1.1 run E

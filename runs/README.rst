@@ -207,3 +207,12 @@ Up to the placement they use placement parasitics and ideal clocks, from the clo
      - 0
      - not reported
      - 52.63% utilization (own script)
+   * - `release 1.1 run E <channel_clock.rst>`_, run D restarted at the routed ECO
+     - 3870629, signed off on 813bb36
+     - ECO stage with delay lines removed, GDS, ``signoff run --record`` (OPEN, mutants only; every own script passes but region density)
+     - +0.0558
+     - 0
+     - +0.0514
+     - 0
+     - 0 (862 rules)
+     - 52.56% utilization
