@@ -214,5 +214,5 @@ Up to the placement they use placement parasitics and ideal clocks, from the clo
      - 0
      - +0.0514
      - 0
-     - 0 (862 rules)
+     - 0
      - 52.56% utilization
