@@ -315,7 +315,7 @@ Its sign-off ended as run A's and 1.0's did, with every group that passed at 1.0
     PASS  drc          3 of 3 items passed, 3788 s
     SIGNOFF OPEN drx (not signed off): 29 passed; open: mutants; not applicable: frozen, levels, faults, record
 
-IR drop read 0.13 % on VDD (1.51 mV) and 0.12 % on VSS (1.47 mV), and the power group 175 mW at the typical corner.
+IR drop read 0.13 % on VDD (1.51 mV) and 0.12 % on VSS (1.47 mV), with a total power of 0.175 W in the IR analysis.
 The own scripts, in the same command:
 
 .. code-block:: text

@@ -70,7 +70,7 @@ foreach inst [$block getInsts] {
 
 # delay lines
 # the tree stage's setup repair leaves runs of single-load sg13g2_buf_1 in series (34 runs of up to 32 in release
-# 1.1's release run), which add up to 3 ns to setup paths and drive nothing else, so runs of three or more are
+# 1.1 run D), which add up to 3 ns to setup paths and drive nothing else, so runs of three or more are
 # removed before the repairs below, whose hold repair restores any delay that hold needed
 proc single_load_buffer {inst} {
   if {[[$inst getMaster] getName] ne "sg13g2_buf_1"} {
