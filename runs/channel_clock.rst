@@ -329,6 +329,7 @@ The own scripts, in the same command:
     MACRO HOLD PASS: 16 of 16 macro and corner results pass; worst hold slack 0.051 ns at u_ring0.u_ram01.u_macro/A_DIN[6], fast corner (limit 0.000), 416 inputs timed
     REGION FAIL: gap, band_above_gap; largest density deviation +1.8 points in band_above_east (margin 3.0), least share of planned units inside 68.1 % in gap (at least 80 %)
 
+The views' read-back passed too (``VIEWS PASS``, every view loaded without a warning at slow, typical and fast in both modes), and ``make path-causes`` was still listing paths when this record was written.
 The clock trees are run D's, since the ECO does not touch them.
 A second run of the own scripts, started by hand beside the chained one, collided with it in the power simulation's build folder and was stopped, and the chained run above passed on its own.
 The worst setup path now starts at one of ring 2's read-data registers in its channel and ends in branch 2's matched filter, and no path through a delay line is among the worst.
