@@ -332,7 +332,7 @@ Each entry is then hung on the tree that the builder made, through a feed of two
 The feed starts with a tap buffer beside that net's driver, which keeps the wire off the tree's own net, and has a repeater halfway to the mouth, so that no feed wire is longer than the builder's buffer distance of 500 um.
 The driver must lie on the gap's side of the mouth and within 1,000 um of it, so the feed stays out of the columns, a net takes two taps at most, and the fanout limit of eight holds.
 The builder's trunk is not rebalanced, and the entries are fitted to its arrivals instead.
-The ungated side of the core root is balanced to the gated side by the builder's own delay buffers (14 ``sg13g2_buf_16`` in release 1.1), and the strip of 21.79 um between the two lanes of a column is blocked whole, so no core sink lies behind a macro outside the channels.
+The ungated side of the core root is balanced to the gated side by the builder's own delay buffers (14 ``sg13g2_buf_16`` in the rebuild of release 1.1 run A), and the strip of 21.79 um between the two lanes of a column is blocked whole, so no core sink lies behind a macro outside the channels.
 
 .. list-table::
    :header-rows: 1
@@ -351,7 +351,7 @@ The ungated side of the core root is balanced to the gated side by the builder's
      - 2.02 to 2.36 ns
 
 Latencies run from the clock port and include the root gate and its buffer.
-The figures are estimates from the placement's wire model at the tree stage of release 1.1's second round.
+The figures are estimates from the placement's wire model at the tree stage of release 1.1 run D (a145931), and the run record Release 1.1, channel clock entries and the release run gives them after global route and with run D's extraction.
 The channel sinks then arrive within the spread of the other core sinks, and the core skew is set by the builder's own tree.
 The lane trees are left to the builder, because their skew in release 1.1's first run was 0.23 ns or less against 0.5.
 

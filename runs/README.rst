@@ -190,7 +190,7 @@ Up to the placement they use placement parasitics and ideal clocks, from the clo
      - not run
      - 52.58% utilization
    * - `release 1.1 tree runs 1 to 5 <channel_clock.rst>`_, from run A's placement rebuilt
-     - 99401ab to a145931 (hook as it then stood)
+     - the hook before its first commit (runs 1 to 3), 99401ab (run 4), a145931 (run 5)
      - tree stage, and global route for runs 2 and 5 (core skew 0.392 ns slow, 0.419 ns fast after global route in run 5)
      -
      -

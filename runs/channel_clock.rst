@@ -3,7 +3,7 @@ Release 1.1, channel clock entries and the release run
 
 Run A of release 1.1 (run record Release 1.1, area recovery) passed every signoff group that passed at 1.0, but the own clock-tree script read a core skew of 0.777 ns against 0.6.
 Its latest sinks were ring 3's read-data registers, reached from ring 2's channel across lane 3's upper macro.
-This round gives the core tree a designed branch into each ring channel and makes the release run.
+This round gives the core tree a designed branch into each ring channel and attempts the release run, which was not made (runs D and E below).
 
 Cause
 -----
@@ -23,7 +23,7 @@ Each entry is fed from the built tree by a tap buffer beside the driver of a tre
 The net is chosen in up to six rounds of timing at the placement estimate, as the one whose arrival, plus the feed and the branch, comes nearest the middle of the other core sinks' latencies, among nets whose drivers lie on the gap's side of the mouth and within 1,000 um of it, with two taps a net at most.
 The structure and its expected latencies are in the specification's clocking section.
 
-The tree stage of the release run logged:
+The tree stage of run D (a145931) logged:
 
 .. code-block:: text
 
@@ -52,7 +52,8 @@ Every entry hangs on a net of the first or second level, since the seventh-level
 Tree runs
 ---------
 
-The structure was judged at the tree stage and after global route, from run A's placement rebuilt on this machine (the same placement as run A's, since the flow repeats at a fixed thread count), before the release run started.
+The structure was judged at the tree stage and after global route, from run A's placement rebuilt on this machine with the flow of 2e3cd42 (the same placement as run A's, since the flow repeats at a fixed thread count), before run D started.
+Tree runs 1 to 3 ran the hook as it stood before its first commit, tree run 4 ran 99401ab and tree run 5 ran a145931.
 Each run is the flow's tree stage with the hook as it then stood, in a build folder of its own.
 
 .. list-table::
@@ -86,7 +87,7 @@ Each run is the flow's tree stage with the hook as it then stood, in a build fol
 Two earlier fits counted lane clock pins of the macros, and then the channel's own sinks, among the other core sinks, and were stopped before their repair.
 In tree run 2, the skew fell from the tree stage to global route by about 0.1 ns, as the wire-dominated outer halves came up to 0.08 ns earlier against the builder's sinks, which came up to 0.09 ns later.
 In tree run 5 it fell by 0.05 ns at the slow and 0.07 ns at the fast corner.
-Run A's own databases, rebuilt on this machine, read 0.621 ns at the tree stage and 0.891 ns after global route at the slow corner, against 0.777 ns at its sign-off.
+Run A's own databases, rebuilt on this machine with the flow of 2e3cd42, read 0.621 ns at the tree stage and 0.891 ns after global route at the slow corner, against 0.777 ns at its sign-off.
 
 Core latency by region at the slow corner, minimum to maximum, in ns (``make clock-regions``; tree stage at the placement estimate, global route at the global routes' estimate):
 
@@ -97,8 +98,8 @@ Core latency by region at the slow corner, minimum to maximum, in ns (``make clo
      - Sinks
      - Run A, tree stage
      - Run A, global route
-     - Release run, tree stage
-     - Release run, global route
+     - New tree (tree run 5, as run D), tree stage
+     - New tree, global route
    * - channel of ring 0, inner half
      - 33
      - 2.259 to 2.399
@@ -179,9 +180,9 @@ Core latency by region at the slow corner, minimum to maximum, in ns (``make clo
      - 1.982 to 2.375
 
 The channel halves are geometric (each channel split at its middle), which is why ring 1's inner half counts 45 sinks.
-The release run's columns are tree run 5, whose tree stage logged the same lines as the release run's.
+The columns of the new tree are tree run 5, whose tree stage logged the same lines as run D's.
 The earliest core sinks are the byte stream's on the ungated side of the core root, which the builder balances with 14 delay buffers.
-At the fast corner the release run's tree reads 0.863 to 1.354 ns at the tree stage and 0.882 to 1.301 ns after global route, where the ungated side is about 0.17 ns ahead of the gated tree's earliest sink.
+At the fast corner the new tree reads 0.863 to 1.354 ns at the tree stage and 0.882 to 1.301 ns after global route, where the ungated side is about 0.17 ns ahead of the gated tree's earliest sink.
 
 Worst setup path
 ----------------
@@ -191,8 +192,8 @@ The placed database holds no such cell, and the tree stage's database of run A's
 All 12 stand within 20 um of each other and of the NAND3 that drives the chain, each with one load and 3 to 5 fF, so the chain is a delay line and not a wire repeater.
 Hold is not what it serves: the worst hold path into the same register at the fast corner comes from ``u_config.search_threshold[12]`` through three gates with +0.293 ns.
 At the tree stage that path had +0.409 ns of setup at the slow corner against the stage's repair margin of 0.45 ns, so the repair was still working on it when it built the chain.
-The chain comes from the tool's buffer move inside ``repair_timing``, not from the flow's own buffering (``buffering.tcl`` and the far-load rule), so the release run carries no fix for it.
-A fix would restrict the repair's moves or remove chains of single-load buffers after it, which changes every repaired path of the run and could only be judged at global route with another run first.
+The chain comes from the tool's buffer move inside ``repair_timing``, not from the flow's own buffering (``buffering.tcl`` and the far-load rule), so run D was started with no fix for it.
+A fix at the tree stage would restrict the repair's moves or remove the chains after it, which changes every repaired path and needs a full run to judge; after run D's miss the chains are removed at the routed ECO instead (section Delay lines).
 
 The far-load buffer rule that the tree stage (``sg13g2_buf_2``) and the ECO (``sg13g2_buf_4``, new buffers only) both used is now one procedure, ``upsize_far_buffers`` in ``flow/scripts/net_span.tcl``.
 

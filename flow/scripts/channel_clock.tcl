@@ -3,10 +3,10 @@
 # and the core edge closes at its outer end, so a channel can be entered only through its inner mouth in
 # the gap. The tree builder clusters sinks by position and reached ring 3's channel across lane 3's upper
 # macro, so the core sinks of each channel are taken off the tree before it is built (channel_detach_core_sinks,
-# called by cts.tcl), and after it is built each channel gets a branch of its own that starts with an entry
-# buffer at its mouth (channel_build_branches, called by post_cts.tcl). The entry is then hung on the built
-# tree at the net whose arrival, plus the branch's own delay, meets the middle of the other core sinks'
-# latencies (channel_hang_entries).
+# called by cts.tcl), and after it is built each channel gets a branch of its own that starts with two entry
+# buffers at its mouth (channel_build_branches, called by post_cts.tcl). Each entry is then fed from the built
+# tree, through a tap and a repeater, at the net whose arrival, plus the feed and the branch's own delay, meets
+# the middle of the other core sinks' latencies (channel_hang_entries).
 # Channels, macros, mouths and the core tree are all found by query, so no coordinate is written here.
 
 # channels as dicts: name, lower and upper macro, box {x_lo y_lo x_hi y_hi} and mouth {x y} in database units
