@@ -83,10 +83,10 @@ Bench runs are named by their plusarg, and flow runs by the report that shows th
        The specification now states ceil(64 / ``CORRELATORS``) codewords a correlator and uses it in the loop latency.
      - first synthesis run, with the cell count at ``CORRELATORS`` of 8 and 16
    * - R10
-     - With the size check's ratio of 1.5, the locked ceiling of 66,000 cells lets a netlist of 95,000 cells pass.
-     - serious as reported, no change
-     - The entry guards against runaway synthesis and is set at twice the estimate, because synthesis settings alone move the count by half.
-       The first synthesis gave 77,402 logic cells, so the planned size was corrected in the specification to about 77,000 by the plan's own sizing rule, and the count stays under the ceiling's bar of 99,000.
+     - With the size check's ratio of 1.5, a size entry of 66,000 cells, twice the plan, would let a netlist of 99,000 cells pass.
+     - serious, not met
+     - The size entry is the plan's 33,000 instances, so the check's bar is 49,500 logic cells.
+       The synthesized netlist has 77,402 logic cells with ``CORRELATORS`` at 8, 2.3 times the plan, and the check fails; the miss stands in signoff/pending with its cause (the specification, section Size).
      - sizing run record, and the size figure of every signoff run
    * - R11
      - The receive-latency steps added to 381 ns, the text gave 310 ns, and the strobe margin of one chip (91 ns) was missing.

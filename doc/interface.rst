@@ -121,7 +121,8 @@ Both values are 8-bit two's complement.
 
 Four consecutive samples of a lane make a chip.
 The sample's position in the lane's own count (its quarter-chip phase) is arbitrary, and the receiver finds the on-time phase itself.
-Sample 0 of a lane is the first sample after its reset ends.
+Sample 0 of a lane is the sample whose I is launched on the first rising edge of the lane's clock with its gate open, after the lane's reset or after receive is turned on.
+With receive on, that is the fifth rising edge after ``antN_rst_n`` rises.
 Data at the pins is ignored while a lane is in reset and while receive is off.
 
 Byte stream
@@ -167,9 +168,9 @@ P follows from LENGTH and the rate as in IEEE 802.11 clause 16 and 18: LENGTH / 
    * - Bit
      - Meaning
    * - 0
-     - complete: all P bytes were delivered
+     - complete: all P bytes were delivered; clear in a header-only packet
    * - 1
-     - aborted: receive was turned off before the last byte
+     - aborted: receive was turned off, or the last combined branch left, before the last byte
    * - 2
      - header CRC error
    * - 3
@@ -226,7 +227,7 @@ A command is one to three bytes.
 A write takes effect in the cycle after its last byte.
 A read is answered by a status packet that starts at most 8 cycles after the read byte, plus the time of a frame byte that is already leaving.
 A register read during a frame is answered during the frame, with the value at the time of the read.
-While an answer is waiting to leave, ``mac_cfg_ready`` is low, so at most one read is outstanding.
+``mac_cfg_ready`` is low from the cycle after a read byte is taken until the cycle in which the answer's last byte is on ``mac_rx_data``, and is high again in that cycle, so at most one read is outstanding.
 A write that follows a read is therefore delayed by at most the answer's time, and can never be held behind a frame.
 
 ``mac_cfg_ready`` is low while the core is in reset, and rises on the second rising edge of ``core_clk`` after ``core_rst_n`` is released.
@@ -237,6 +238,7 @@ Registers
 
 Registers are 16 bits wide.
 A read of an address that is not listed returns 0, and a write to it or to a read-only register has no effect.
+Bits that a register does not list read 0, and writing them has no effect.
 
 .. list-table::
    :header-rows: 1
@@ -260,7 +262,7 @@ A read of an address that is not listed returns 0, and a write to it or to a rea
      - STATUS
      - RO
      -
-     - bit 0 receive on; bit 1 frame in progress; bits 5 to 2 lane in reset; bits 9 to 6 overrun; bits 13 to 10 branches combined
+     - bit 0 receive on; bit 1 frame in progress, from the SFD until the frame's trailer is sent; bits 5 to 2 lane in reset, held while receive is off, and 1 for every lane after a core reset until receive is first turned on; bits 9 to 6 overrun; bits 13 to 10 branches combined
    * - 0x03
      - LOOP_LATENCY
      - RO
@@ -275,7 +277,7 @@ A read of an address that is not listed returns 0, and a write to it or to a rea
      - SEARCH_THRESHOLD
      - RW
      - 0x0040
-     - the matched filters' detection margin, added to about three times the mean energy of the 11 chip positions (see the specification, section Acquisition)
+     - the matched filters' detection margin, added to about three times the mean energy of the 11 chip positions (see the specification, section Acquisition). A write applies from the next detection test to the energy already gathered, and does not restart the search.
    * - 0x06
      - LOOP_GAIN
      - RW
@@ -297,6 +299,8 @@ The phase loop turns the phase error of each symbol (in 2^-24 turn) into a phase
 ``branch_enable`` takes a branch out of the search and the combining.
 ``reader_hold`` freezes a branch's read pointer, for diagnosis of the overrun flag.
 A held branch also leaves the combining, because the common chip strobe would otherwise wait for it.
+A branch that is enabled again or let go from hold searches on its own and joins the next frame.
+When the last combined branch leaves the combining, the frame ends with the aborted bit set.
 An overrun flag is sticky, and is cleared when ``rx_enable`` rises.
 LOOP_LATENCY counts core cycles from the combiner's register that holds the last chip of a symbol to the write of the corrected phase into all four NCOs.
 
@@ -305,9 +309,12 @@ Receive enable
 
 Clearing ``rx_enable`` turns receive off.
 A frame packet in progress is ended at once with a trailer that has the aborted bit set, after the byte that is leaving.
+A PSDU byte can still be on ``mac_rx_data`` up to the third cycle after the one in which the write takes effect, or the sixth when a status packet holds it.
 The core root gate then closes, and each lane closes its own gate once it sees the enable low.
 Registers and status packets are served while receive is off.
 Setting ``rx_enable`` again clears the overrun flags and starts a new search on every enabled lane.
+Receive is to be turned on only after the chip's own transmission has left the antennas.
+A signal present when the search starts can be acquired, and then holds the branches until the SFD time-out.
 
 Resets
 ------

@@ -89,10 +89,10 @@ Each correlator holds ceil(64 / ``CORRELATORS``) codeword accumulators.
 Size
 ~~~~
 
-The plan estimated about 33,000 instances.
-The first synthesis of the full RTL gave 77,402 logic cells (buffers and ties aside, 11,947 flip-flops) with ``CORRELATORS`` at 8, and 84,726 at 16.
-The planned size is therefore corrected to about 77,000 logic cells, and ``CORRELATORS`` stays at 8, the value nearest the first estimate.
-The difference lies in every unit's arithmetic (the matched filter's bins, products and CORDIC, the rotator's trim history, the maximum search), not in one unit, and is recorded with the per-unit counts in the run records.
+The requirements plan about 33,000 instances, and sign-off's size check passes a synthesized netlist of up to 1.5 times that (49,500 logic cells, buffers and ties aside).
+The synthesized netlist has 77,402 logic cells (11,947 flip-flops) with ``CORRELATORS`` at 8, and 84,726 at 16, so the size target is missed by a factor of 2.3.
+The difference lies in every unit's arithmetic (the matched filter's bins, products and CORDIC, the rotator's trim history, the maximum search), not in one unit, and the per-unit counts are in the run records.
+``CORRELATORS`` stays at 8, the smallest value that the requirements accept.
 
 Data formats
 ------------
@@ -173,7 +173,8 @@ Its matched filter correlates the 11 chips up to the current one with the Barker
 The energy of one phase is the squared magnitude of its correlation divided by 4096, with 8-bit samples.
 Timing is found to one chip (the position with the largest energy) and then refined, over two more symbols, to the strongest quarter-chip phase at that position.
 From the third symbol of a block, a branch detects a preamble when its strongest position's energy exceeds the sum of the 11 positions times 1/4 + 1/64 + 1/128 (about three times their mean) plus SEARCH_THRESHOLD.
-After a restart or a lane reset the search looks only at chips written since, so the tail of the last frame is never taken for a preamble.
+After a restart or a lane reset the search looks only at chips written since.
+The rest of a frame still on the air after an abort or a header failure can therefore be acquired, and holds the branches until the SFD time-out.
 
 After detection the branch measures over the next 12 symbols, with C(n) the complex correlation of symbol n at its on-time position:
 

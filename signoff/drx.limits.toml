@@ -2,8 +2,8 @@
 kind = "block"
 kit = "ihp-sg13g2"
 
-# about 33,000 instances planned; a ceiling of twice that
-cells = 66000
+# about 33,000 instances planned
+cells = 33000
 
 [limits]
 ir_drop_pct = 3
