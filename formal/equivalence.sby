@@ -6,6 +6,7 @@ search_clear_reset
 phase_loop_restart
 rotator_strobe_wait
 early_late_chips
+read_pointer_clear
 
 [options]
 mode prove
@@ -21,6 +22,7 @@ phase_loop_restart: abc pdr
 gain_strobe_once: smtbmc yices
 rotator_strobe_wait: smtbmc yices
 early_late_chips: smtbmc yices
+read_pointer_clear: abc pdr
 
 [script]
 restart_width: read_slang --ignore-assertions --top drx_rx_control drx_rx_control.sv
@@ -30,6 +32,8 @@ search_clear_reset: read_slang --ignore-assertions --top drx_branch_reader drx_b
 phase_loop_restart: read_slang --ignore-assertions --top drx_phase_loop --top drx_phase_loop_mutant drx_phase_loop.sv drx_phase_loop_mutant.sv
 rotator_strobe_wait: read_slang --ignore-assertions --top drx_rotator --top drx_rotator_mutant drx_rotator.sv drx_rotator_mutant.sv
 early_late_chips: read_slang --ignore-assertions --top drx_early_late --top drx_early_late_mutant drx_early_late.sv drx_early_late_mutant.sv
+read_pointer_clear: read_verilog -sv -lib drx_sram_2p.sv
+read_pointer_clear: read_slang --ignore-assertions --top drx_ring drx_ring.sv drx_sync.sv
 proc
 memory_map
 # an undefined value, such as a constant read out of its range, reads as zero in both copies alike
@@ -39,6 +43,9 @@ setundef -zero
 early_late_chips: cd drx_early_late_mutant
 early_late_chips: connect -port $driver$chips ALOAD 1'1
 early_late_chips: cd ..
+
+# the macros hold no state that the pointer crossing depends on, and their read data becomes free
+read_pointer_clear: delete drx_ring/u_ram01 drx_ring/u_ram23
 
 # register outputs become ports, so that the induction sees every register of both copies
 gain_strobe_once: expose -dff drx_combiner
@@ -56,6 +63,7 @@ search_clear_reset: read_verilog -formal -sv search_clear_reset.sv
 phase_loop_restart: read_verilog -formal -sv phase_loop_restart.sv
 rotator_strobe_wait: read_verilog -formal -sv rotator_strobe_wait.sv
 early_late_chips: read_verilog -formal -sv early_late_chips.sv
+read_pointer_clear: read_verilog -formal -sv read_pointer_clear.sv
 restart_width: hierarchy -top restart_width
 valid_after_restart: hierarchy -top valid_after_restart
 gain_strobe_once: hierarchy -top gain_strobe_once
@@ -63,6 +71,7 @@ search_clear_reset: hierarchy -top search_clear_reset
 phase_loop_restart: hierarchy -top phase_loop_restart
 rotator_strobe_wait: hierarchy -top rotator_strobe_wait
 early_late_chips: hierarchy -top early_late_chips
+read_pointer_clear: hierarchy -top read_pointer_clear
 proc
 flatten
 setundef -undriven -anyseq
@@ -86,3 +95,7 @@ rotator_strobe_wait: drx_rotator_mutant.sv
 early_late_chips: early_late_chips.sv
 early_late_chips: drx_early_late.sv
 early_late_chips: drx_early_late_mutant.sv
+read_pointer_clear: read_pointer_clear.sv
+read_pointer_clear: drx_ring.sv
+read_pointer_clear: drx_sync.sv
+read_pointer_clear: drx_sram_2p.sv

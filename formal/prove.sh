@@ -3,11 +3,12 @@ set -e
 root=$(cd "$(dirname "$0")/.." && pwd)
 folder=${1:?give a build folder outside the repository}
 shift
-tasks=${*:-"restart_width valid_after_restart gain_strobe_once search_clear_reset phase_loop_restart rotator_strobe_wait early_late_chips"}
+tasks=${*:-"restart_width valid_after_restart gain_strobe_once search_clear_reset phase_loop_restart rotator_strobe_wait early_late_chips read_pointer_clear"}
 
 mkdir -p "$folder"
 python3 "$root/formal/make_mutants.py" "$folder"
 cp "$root"/formal/equivalence.sby "$root"/formal/*.sv "$folder"/
+cp "$root"/rtl/drx_ring.sv "$root"/rtl/drx_sync.sv "$root"/rtl/drx_sram_2p.sv "$folder"/
 
 failed=""
 for task in $tasks; do

@@ -530,6 +530,7 @@ module drx #(
       .corr_freq(corr_freq),
       .chip_valid(chip_valid),
       .barker_end(barker_end),
+      .cck_last_chip(cck_last_chip),
       .decision_valid(decision_valid),
       .decision_barker(decision_barker),
       .decision_quadrant(decision_quadrant),

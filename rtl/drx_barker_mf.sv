@@ -45,6 +45,7 @@ module drx_barker_mf (
   logic signed [11:0]       correlation_q [4];
   logic                     correlation_valid;
   logic                     correlation_latch;
+  logic                     correlation_clean;
   logic [8:0]               correlation_chip;
   logic [3:0]               position;
 
@@ -67,6 +68,7 @@ module drx_barker_mf (
       tap <= '0;
       correlation_valid <= 1'b0;
       correlation_latch <= 1'b0;
+      correlation_clean <= 1'b0;
       correlation_chip <= '0;
       position <= 4'd10;
       for (int p = 0; p < 4; p++) begin
@@ -76,7 +78,13 @@ module drx_barker_mf (
         correlation_q[p] <= '0;
       end
     end else begin
-      correlation_valid <= look_valid && look_last && !search_clear;
+      // a correlation that took a chip before a search clear is dropped, so no stale energy reaches the bins
+      if (search_clear) begin
+        correlation_clean <= 1'b0;
+      end else if (look_first) begin
+        correlation_clean <= 1'b1;
+      end
+      correlation_valid <= look_valid && look_last && !search_clear && correlation_clean;
       if (look_valid) begin
         tap <= tap_now + 4'd1;
         for (int p = 0; p < 4; p++) begin
@@ -158,7 +166,9 @@ module drx_barker_mf (
       square_position <= '0;
       energy <= '0;
     end else begin
-      if (correlation_valid && !measuring) begin
+      if (search_clear) begin
+        energy_run <= 1'b0;
+      end else if (correlation_valid && !measuring) begin
         energy_run <= 1'b1;
         energy_step <= '0;
         energy_position <= position;
@@ -204,6 +214,7 @@ module drx_barker_mf (
   logic                     bin_valid;
   logic [3:0]               bin_position;
   logic [13:0]              bin_registered;
+  logic                     bin_gained;
 
   // a search clear marks the positions stale instead of clearing them, and a stale position reads as zero
   always_comb begin
@@ -227,6 +238,7 @@ module drx_barker_mf (
       bin_valid <= 1'b0;
       bin_position <= '0;
       bin_registered <= '0;
+      bin_gained <= 1'b0;
       ring_fresh <= '0;
       for (int k = 0; k < 11; k++) begin
         position_ring[k] <= '0;
@@ -246,6 +258,7 @@ module drx_barker_mf (
       bin_valid <= chip_energy_valid;
       bin_position <= chip_energy_position;
       bin_registered <= bin_value;
+      bin_gained <= chip_energy != 13'd0;
       if (chip_energy_valid) begin
         for (int k = 0; k < 10; k++) begin
           position_ring[k] <= position_ring[k+1];
@@ -265,9 +278,11 @@ module drx_barker_mf (
   // running search over the positions of one symbol
   logic [13:0]              peak;
   logic [3:0]               peak_position;
+  logic                     peak_gained;
   logic [17:0]              total;
   logic                     judge;
   logic [3:0]               block_symbols;
+  logic [1:0]               gained_symbols;
   logic [17:0]              threshold_floor;
   logic                     compare;
   logic                     detect;
@@ -276,9 +291,11 @@ module drx_barker_mf (
     if (!rst_n) begin
       peak <= '0;
       peak_position <= '0;
+      peak_gained <= 1'b0;
       total <= '0;
       judge <= 1'b0;
       block_symbols <= '0;
+      gained_symbols <= '0;
       threshold_floor <= '0;
       compare <= 1'b0;
       bins_halve <= 1'b0;
@@ -291,23 +308,34 @@ module drx_barker_mf (
         if ((bin_position == 4'd0) || (bin_registered > peak)) begin
           peak <= bin_registered;
           peak_position <= bin_position;
+          peak_gained <= bin_gained;
         end
         total <= ((bin_position == 4'd0) ? 18'd0 : total) + 18'(bin_registered);
       end
       judge <= bin_valid && (bin_position == 4'd10) && searching && !search_clear;
 
-      // a preamble must stand above three times the mean of the eleven positions by SEARCH_THRESHOLD,
-      // so noise alone never passes. 3/11 is taken as 1/4 + 1/64 + 1/128.
+      // a detection needs the strongest position of each of the last three symbols to have gained energy in
+      // that symbol, and the strongest position to hold an energy of at least 3 and to stand above three times
+      // the mean of the eleven positions by SEARCH_THRESHOLD. At any SEARCH_THRESHOLD a detection therefore
+      // rests on energy that came in three symbols running, and a bin of energy 1 or 2, or a partial symbol or
+      // a noise spike between empty symbols, never detects. 3/11 is taken as 1/4 + 1/64 + 1/128.
       if (judge) begin
         threshold_floor <= 18'(total >> 2) + 18'(total >> 6) + 18'(total >> 7) + 18'(search_threshold);
         block_symbols <= block_symbols + 4'd1;
+        if (!peak_gained) begin
+          gained_symbols <= '0;
+        end else if (gained_symbols != 2'(MINIMUM_SYMBOLS)) begin
+          gained_symbols <= gained_symbols + 2'd1;
+        end
       end
       compare <= judge;
       if (search_clear) begin
         block_symbols <= '0;
+        gained_symbols <= '0;
+        peak_gained <= 1'b0;
         compare <= 1'b0;
       end else if (compare) begin
-        if ((block_symbols >= 4'(MINIMUM_SYMBOLS)) && (18'(peak) > threshold_floor)) begin
+        if ((gained_symbols == 2'(MINIMUM_SYMBOLS)) && (peak >= 14'd3) && (18'(peak) > threshold_floor)) begin
           detect <= 1'b1;
         end else if (block_symbols >= 4'(BLOCK_SYMBOLS)) begin
           // keep the last block at half weight, so a preamble that starts late in a block is not lost

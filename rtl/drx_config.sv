@@ -72,6 +72,7 @@ module drx_config (
   logic        write_strobe;
   logic        read_strobe;
   logic [7:0]  frame_count;
+  logic [7:0]  last_trailer;
   logic [15:0] read_value;
 
   // the synchronizer's release gates ready directly, so that ready rises on the
@@ -139,11 +140,15 @@ module drx_config (
   end
 
   // frames finished
+  // the trailer is taken on the same edge as the count, so a read never pairs
+  // one frame's trailer with the count of the frame before
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       frame_count <= 8'd0;
+      last_trailer <= 8'd0;
     end else if (frame_valid && frame_last) begin
       frame_count <= frame_count + 8'd1;
+      last_trailer <= frame_trailer;
     end
   end
 
@@ -154,7 +159,7 @@ module drx_config (
       ADDRESS_CONTROL: read_value = {4'h0, reader_hold, branch_enable, 3'b000, rx_enable};
       ADDRESS_STATUS: read_value = {2'b00, branches_combined, overrun, lane_reset, frame_active, rx_on};
       ADDRESS_LOOP_LATENCY: read_value = {loop_latency_frame, loop_latency_last};
-      ADDRESS_FRAME_RESULT: read_value = {frame_count, frame_trailer};
+      ADDRESS_FRAME_RESULT: read_value = {frame_count, last_trailer};
       ADDRESS_SEARCH_THRESHOLD: read_value = search_threshold;
       ADDRESS_LOOP_GAIN: read_value = {4'h0, trim_shift, integral_shift, proportional_shift};
       ADDRESS_BRANCH0: read_value = branch_status_0;

@@ -32,6 +32,7 @@ module drx_plcp (
   localparam logic [15:0] SFD_SHORT = 16'h05CF;
   localparam logic [15:0] CRC_POLYNOMIAL = 16'h1021;
   localparam int SFD_TIMEOUT = 160;
+  localparam logic [4:0] SFD_WAIT_BITS = 5'd22;
   localparam int TRAILER_GAP = 8;
 
   typedef enum logic [2:0] {
@@ -44,6 +45,7 @@ module drx_plcp (
 
   state_t       state;
   logic [7:0]   search_symbols;
+  logic [4:0]   search_bits;
 
   logic [7:0]   pending_bits;
   logic [3:0]   pending_count;
@@ -161,6 +163,7 @@ module drx_plcp (
     if (!rst_n) begin
       state <= IDLE;
       search_symbols <= '0;
+      search_bits <= '0;
       sfd_shift <= '0;
       short_preamble <= 1'b0;
       header_count <= '0;
@@ -185,6 +188,7 @@ module drx_plcp (
     end else if (restart) begin
       state <= IDLE;
       search_symbols <= '0;
+      search_bits <= '0;
       sfd_shift <= '0;
       short_preamble <= 1'b0;
       header_count <= '0;
@@ -222,9 +226,14 @@ module drx_plcp (
           if (!locked) begin
             state <= IDLE;
             search_symbols <= '0;
+            search_bits <= '0;
           end else if (bit_valid) begin
             sfd_shift <= sfd_next[15:1];
-            if (sfd_next == SFD_LONG || sfd_next == SFD_SHORT) begin
+            if (search_bits != SFD_WAIT_BITS)
+              search_bits <= search_bits + 1'b1;
+            // compare only once 7 bits have filled the descrambler and 15 more the shift
+            // register, because the zero fill and the first outputs after lock can match
+            if (search_bits == SFD_WAIT_BITS && (sfd_next == SFD_LONG || sfd_next == SFD_SHORT)) begin
               state <= HEADER;
               frame_active <= 1'b1;
               short_preamble <= (sfd_next == SFD_SHORT);
@@ -279,9 +288,11 @@ module drx_plcp (
           if (length_ready[0] && header_fields[15])
             bytes_left <= bytes_left - 1'b1;
 
+          // a pending last byte is still sent and counts as delivered
           if (abort_frame) begin
             trailer_pending <= 1'b1;
             aborted <= 1'b1;
+            complete <= length_ready[1] && (bytes_left == '0);
             state <= DONE;
           end else if (length_ready[1] && bytes_left == '0) begin
             trailer_pending <= 1'b1;

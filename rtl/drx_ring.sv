@@ -32,6 +32,8 @@ module drx_ring (
   logic [8:0]  distance;
   logic        jump;
   logic        follower_moved;
+  logic [2:0]  clear_wait;
+  logic        pointer_hold;
 
   // macros
   drx_sram_2p u_ram01 (
@@ -118,18 +120,40 @@ module drx_ring (
 
   assign rd_ptr_gray_next = follower_next ^ (follower_next >> 1);
 
-  // caught_up waits for the follower's first step after a reset, because a
+  // read pointer clear
+  // the Gray register and its follower keep their value through a core reset and are cleared
+  // on the eighth clock after the release (58 ns), by when every lane has taken caught_up low
+  // through its 5 ns crossing and both synchronizer stages (2 x 22.7 ns)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      clear_wait <= 3'd7;
+      pointer_hold <= 1'b1;
+    end else begin
+      if (clear_wait != 3'd0) begin
+        clear_wait <= clear_wait - 3'd1;
+      end
+      pointer_hold <= clear_wait != 3'd0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!pointer_hold) begin
+      follower <= follower_next;
+      rd_ptr_gray <= rd_ptr_gray_next;
+    end else if (clear_wait == 3'd0) begin
+      follower <= 9'd0;
+      rd_ptr_gray <= 9'd0;
+    end
+  end
+
+  // caught_up waits for the follower's first step after the clear, because a
   // reader that has not yet repositioned holds a pointer that means nothing to the lane
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      follower <= 9'd0;
-      rd_ptr_gray <= 9'd0;
       follower_moved <= 1'b0;
       caught_up <= 1'b0;
     end else begin
-      follower <= follower_next;
-      rd_ptr_gray <= rd_ptr_gray_next;
-      follower_moved <= !lane_reset && (follower_moved || distance != 9'd0);
+      follower_moved <= !lane_reset && !pointer_hold && (follower_moved || distance != 9'd0);
       if (lane_reset || jump) begin
         caught_up <= 1'b0;
       end else if (follower_moved && distance == 9'd0) begin
@@ -141,7 +165,7 @@ module drx_ring (
   // gray step check
   assign rd_ptr_gray_change = rd_ptr_gray_next ^ rd_ptr_gray;
 
-  rd_ptr_gray_step: assert property (@(posedge clk)
+  rd_ptr_gray_step: assert property (@(posedge clk) disable iff (pointer_hold)
     (rd_ptr_gray_change & (rd_ptr_gray_change - 9'd1)) == 9'd0);
 
 endmodule

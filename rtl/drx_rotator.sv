@@ -21,6 +21,7 @@ module drx_rotator (
 
   input  logic               chip_valid,
   input  logic               barker_end,
+  input  logic               cck_last_chip,
   input  logic               decision_valid,
   input  logic               decision_barker,
   input  logic [1:0]         decision_quadrant,
@@ -33,8 +34,6 @@ module drx_rotator (
 );
 
   localparam logic [10:0] BARKER_NEGATIVE = 11'b111_0001_0010;
-  // a chip younger than this at a CCK decision belongs to the next symbol
-  localparam int NEXT_SYMBOL_AGE = 9;
 
   // nco
   logic               nco_run;
@@ -346,7 +345,9 @@ module drx_rotator (
   logic signed [9:0]  history_q [9];
   logic signed [9:0]  coarse_i;
   logic signed [9:0]  coarse_q;
-  logic [3:0]         age;
+  logic               symbol_end;
+  logic [3:0]         first_chip;
+  logic [3:0]         first_chip_next;
   logic [3:0]         barker_position;
   logic signed [17:0] barker_i;
   logic signed [17:0] barker_q;
@@ -380,6 +381,18 @@ module drx_rotator (
   assign coarse_q = 10'(weighted_q >>> 4);
   assign term_i = BARKER_NEGATIVE[barker_position] ? -weighted_i : weighted_i;
   assign term_q = BARKER_NEGATIVE[barker_position] ? -weighted_q : weighted_q;
+
+  // history position of c0 of the last CCK symbol, after this cycle's shift
+  // the end marker is registered where it enters, so it is seen one cycle after c7 was written
+  always_comb begin
+    if (symbol_end) begin
+      first_chip_next = chip_valid ? 4'd8 : 4'd7;
+    end else if (chip_valid && first_chip != 4'hF) begin
+      first_chip_next = first_chip + 4'd1;
+    end else begin
+      first_chip_next = first_chip;
+    end
+  end
 
   // imaginary part of x exp(-j q pi/2)
   function automatic logic signed [10:0] rotated_imaginary(input logic signed [10:0] real_part,
@@ -422,7 +435,8 @@ module drx_rotator (
         history_i[k] <= '0;
         history_q[k] <= '0;
       end
-      age <= '0;
+      symbol_end <= 1'b0;
+      first_chip <= 4'hF;
       barker_position <= '0;
       barker_i <= '0;
       barker_q <= '0;
@@ -443,9 +457,10 @@ module drx_rotator (
       trim_step <= '0;
     end else begin
       cck_done <= 1'b0;
+      symbol_end <= cck_last_chip;
+      first_chip <= first_chip_next;
 
       if (chip_valid) begin
-        age <= '0;
         history_i[0] <= coarse_i;
         history_q[0] <= coarse_q;
         for (int k = 1; k < 9; k++) begin
@@ -465,8 +480,6 @@ module drx_rotator (
             barker_position <= barker_position + 4'd1;
           end
         end
-      end else if (age != 4'hF) begin
-        age <= age + 4'd1;
       end
 
       // c0 is the oldest chip of the symbol, and a chip arriving meanwhile moves the history by one
@@ -476,7 +489,7 @@ module drx_rotator (
       if (decision_valid && !decision_barker && !restart) begin
         cck_run <= 1'b1;
         cck_chip <= '0;
-        cck_index <= (age < 4'(NEXT_SYMBOL_AGE)) ? 4'd8 : 4'd7;
+        cck_index <= first_chip_next;
         cck_p1 <= decision_quadrant;
         cck_p2 <= decision_codeword[5:4];
         cck_p3 <= decision_codeword[3:2];
@@ -507,5 +520,8 @@ module drx_rotator (
       end
     end
   end
+
+  // the history holds c0 only while at most one chip of the next symbol has arrived
+  assert property (@(posedge clk) !(decision_valid && !decision_barker && !restart) || (first_chip_next <= 4'd8));
 
 endmodule
