@@ -90,7 +90,8 @@ Size
 ~~~~
 
 The requirements plan about 33,000 instances, and sign-off's size check passes a synthesized netlist of up to 1.5 times that (49,500 logic cells, buffers and ties aside).
-The synthesized netlist has 77,402 logic cells (11,947 flip-flops) with ``CORRELATORS`` at 8, and 84,726 at 16, so the size target is missed by a factor of 2.3.
+The synthesized netlist has 74,147 logic cells (12,714 flip-flops) with ``CORRELATORS`` at 8 (sign-off's size check, run F), so the size target is missed by a factor of 2.2.
+The first synthesis of the full RTL gave 77,402 logic cells at 8 and 84,726 at 16.
 The difference lies in every unit's arithmetic (the matched filter's bins, products and CORDIC, the rotator's trim history, the maximum search), not in one unit, and the per-unit counts are in the run records.
 ``CORRELATORS`` stays at 8, the smallest value that the requirements accept.
 
