@@ -146,7 +146,9 @@ Each branch keeps a 9-bit read pointer, the oldest chip that it may still read.
 The write pointer crosses to core and the read pointer crosses to the lane, each as a 9-bit Gray bus through a two-flop synchronizer.
 The core's Gray register for the read pointer follows the branch's read pointer by at most one code per core cycle, so that a jump (a slip, a deskew, a restart) never changes two bits at once.
 A core reset leaves the Gray register and its follower as they are and takes only the caught-up level low.
-They are cleared together on the eighth clock of the ring after the release, a change of several bits at once, when every lane has had at least 58 ns to take the low caught-up level through its 5.0 ns crossing and both synchronizer stages (50.5 ns).
+They are cleared together on the eighth clock of the ring after the release, a change of several bits at once.
+The ring's clock is gated, so that is at least 58 ns after the release, and a lane whose clock runs has taken the low caught-up level through its 5.0 ns crossing and both synchronizer stages by then (50.5 ns).
+A lane whose gate closed before it saw the level low keeps its check off, because the rise of its receive enable restarts the three-cycle wait.
 The Gray register raises a caught-up level when it has reached the branch's pointer after moving at least once since that clear or the last lane reset, and the level falls on a core reset, on a lane reset seen in core, and whenever the pointer jumps by more than one chip.
 The move is required because a reader that keeps a stale pointer after a reset would otherwise be reported as caught up.
 ``make formal`` proves that the Gray register changes in more than one bit only after the caught-up level has been low for seven core cycles.
@@ -178,7 +180,7 @@ The energy of one phase is the squared magnitude of its correlation divided by 4
 Timing is found to one chip (the position with the largest energy) and then refined, over two more symbols, to the strongest quarter-chip phase at that position.
 A branch detects a preamble when its strongest position's energy is at least 3 and exceeds the sum of the 11 positions times 1/4 + 1/64 + 1/128 (about three times their mean) plus SEARCH_THRESHOLD, and the strongest position of each of the last three symbols gained energy in that symbol.
 At any SEARCH_THRESHOLD, a detection therefore rests on energy that came in three symbols running, and a partial first symbol or a noise spike between empty symbols never detects.
-A search clear also drops every correlation that took a chip before it, so no position gains energy from chips before the clear.
+A search clear also drops every correlation that began before it, so no position gains energy from a correlation in flight at the clear.
 After a restart or a lane reset the search looks only at chips written since.
 The rest of a frame still on the air after an abort or a header failure can therefore be acquired, and holds the branches until the SFD time-out.
 

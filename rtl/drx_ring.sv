@@ -122,8 +122,9 @@ module drx_ring (
 
   // read pointer clear
   // the Gray register and its follower keep their value through a core reset and are cleared
-  // on the eighth clock after the release (58 ns), by when every lane has taken caught_up low
-  // through its 5 ns crossing and both synchronizer stages (2 x 22.7 ns)
+  // on the eighth ring clock after the release, at least 58 ns later. A lane whose clock runs has
+  // taken caught_up low by then (5 ns crossing, two 22.7 ns stages), and a lane whose gate closed
+  // first restarts its three-cycle wait when receive is turned on again
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       clear_wait <= 3'd7;
