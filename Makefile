@@ -216,12 +216,21 @@ views-readback: views
 .PHONY: test test-sources test-flow
 test:
 	$(MAKE) -C $(ROOT) -j 2 --output-sync=target test-sources test-flow
+	$(MAKE) -C $(ROOT) bench-widths
 
 test-sources:
 	cd $(ROOT) && signoff run signoff/drx.toml -j 6 --only lock,design,bench,coverage,mutants --out build/signoff/drx.sources
 
 test-flow:
 	$(MAKE) -C $(ROOT) place check-floorplan early
+
+# every bench run, main and extra benches, with CORRELATORS at 16, and at the default of 8
+.PHONY: bench-wide bench-widths
+bench-wide:
+	$(ROOT)/scripts/bench_wide.sh
+
+bench-widths: bench-wide
+	CORRELATORS=8 OUT=$(ROOT)/build/bench_narrow $(ROOT)/scripts/bench_wide.sh
 
 .PHONY: clean
 clean:

@@ -309,8 +309,7 @@ Receive enable
 
 Clearing ``rx_enable`` turns receive off.
 A frame packet in progress is ended at once with a trailer that has the aborted bit set, after the byte that is leaving.
-If the last PSDU byte has been received but has not started to leave, it is still sent, and the trailer has both the complete and the aborted bit set.
-A packet whose last PSDU byte is already leaving or has left ends as it would have without the write.
+The trailer also has the complete bit set when every PSDU byte was still delivered.
 A PSDU byte can still be on ``mac_rx_data`` up to the third cycle after the one in which the write takes effect, or the sixth when a status packet holds it.
 The core root gate then closes, and each lane closes its own gate once it sees the enable low.
 Registers and status packets are served while receive is off.

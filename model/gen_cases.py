@@ -57,6 +57,38 @@ CASES = {
         gap=30 * US,
         gains=[0.7, 0.55, 0.95, 0.4], deskews=[15, 48, 0, 33],
         carriers=[-100 * KHZ, 30 * KHZ, 124 * KHZ, -70 * KHZ], snr_db=20),
+    "frame_ends": dict(
+        seed=51, short=True, frames=[(RATE_11, 10)] * 13, gap=20 * US,
+        gains=[0.8, 0.6, 0.9, 0.7], deskews=[12, 0, 30, 5],
+        carriers=[70 * KHZ, -110 * KHZ, 20 * KHZ, -50 * KHZ], snr_db=20),
+    # frames 2 and 7 lock where the descrambler's first outputs after lock, behind a zero-filled shift register,
+    # would read as the long SFD
+    "sfd_lock": dict(
+        seed=113, short=False,
+        frames=[(RATE_1, 1), (RATE_2, 1), (RATE_5_5, 1), (RATE_11, 1), (RATE_2, 1), (RATE_1, 1), (RATE_11, 1),
+                (RATE_5_5, 1)],
+        gap=20 * US,
+        gains=[0.7, 0.8, 0.6, 0.9], deskews=[0, 14, 27, 6],
+        carriers=[60 * KHZ, -90 * KHZ, 110 * KHZ, -30 * KHZ], snr_db=25),
+    # long CCK frames with no noise, each radio within 25 ppm in its carrier and its clock
+    "cck_clean": dict(
+        seed=41, short=False, frames=[(RATE_5_5, 800), (RATE_11, 1500)], gap=20 * US,
+        gains=[0.45, 0.8, 0.6, 0.35], deskews=[9, 0, 31, 18],
+        carriers=[45 * KHZ, -30 * KHZ, 10 * KHZ, -55 * KHZ], snr_db=np.inf,
+        ppb=[21000, -14000, 6000, -25000]),
+    # pairs of a long 11 Mb/s frame and a short 2 Mb/s one on a quiet channel, with antenna 0 the strongest
+    # and about 7 chips ahead of the latest, so its search still reads the frame when the frame's restart
+    # comes and nothing of the frame reaches it afterwards
+    "stale_search": dict(
+        seed=43, short=True, frames=[(RATE_11, 160), (RATE_2, 20)] * 4, gap=40 * US,
+        gains=[0.9, 0.6, 0.75, 0.5], deskews=[30, 37, 0, 12],
+        carriers=[60 * KHZ, -110 * KHZ, 25 * KHZ, -40 * KHZ], snr_db=35,
+        ppb=[25000, -25000, 25000, -25000]),
+    # exact delays, with the earliest antenna 26.6 chips ahead of the latest
+    "threshold_zero": dict(
+        seed=44, short=False, frames=[(RATE_11, 60)] * 4, gap=200 * US,
+        gains=[0.45, 0.5, 0.4, 0.42], delays=[26.0, 27.5, 12.6, 0.9],
+        carriers=[-75 * KHZ, 100 * KHZ, 45 * KHZ, -120 * KHZ], snr_db=31),
 }
 
 
@@ -93,8 +125,9 @@ def build(name, case, root):
     antennas = []
     for k in range(4):
         fraction = rng.uniform(0.0, 1.0)
+        delay = case["delays"][k] if "delays" in case else case["deskews"][k] + fraction
         antenna = Antenna(case["gains"][k], rng.uniform(0.0, 2 * np.pi), case["carriers"][k],
-                          case["deskews"][k] + fraction, case["snr_db"], ppb[k])
+                          delay, case["snr_db"], ppb[k])
         antennas.append(antenna)
 
     bursts = []
@@ -106,7 +139,7 @@ def build(name, case, root):
         bursts.append((time, chips, header_end))
         packets.append(frame_packet(psdu, rate, int(case["short"]), case.get("branches", 0xF)))
         time += len(chips) * CHIP_PERIOD + case["gap"]
-    end = time - case["gap"] + (max(case["deskews"]) + 1) * CHIP_PERIOD + 30 * US
+    end = time - case["gap"] + (max(case.get("delays", case.get("deskews"))) + 1) * CHIP_PERIOD + 30 * US
 
     for k, step in case.get("steps", {}).items():
         for start, chips, header_end in bursts:

@@ -309,6 +309,12 @@ module drx_plcp (
           end
         end
 
+        DONE: begin
+          // receive turned off while the trailer waits still marks the packet aborted
+          if (abort_frame && trailer_pending)
+            aborted <= 1'b1;
+        end
+
         default: ;
       endcase
 
