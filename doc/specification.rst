@@ -667,6 +667,34 @@ Every frame run prints ``FIGURE loop_latency_cycles`` and ``FIGURE rx_latency_ns
      - 2 Mb/s frame with lanes 0 and 1 at +300 and -300 ppm, a stress far beyond the 25 ppm of the radios
      - early-late phase steps and read-pointer slips, counted in BRANCH0 to BRANCH3
 
+A second set of runs of the same testbench targets receiver defects found after the RTL freeze.
+The sign-off command runs them for coverage and mutants, and ``make bench-widths`` runs them with the main runs at ``CORRELATORS`` of 16 and 8.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stimulus
+     - Covers
+   * - ``+test=sfd_lock``
+     - eight one-byte long-preamble frames at mixed rates on a clean channel
+     - exactly one frame packet for each frame sent, so no SFD is matched in bits from before lock
+   * - ``+test=rx_off_last``
+     - thirteen 10-byte 11 Mb/s frames, with the write that clears ``rx_enable`` taken 1 to 6 cycles before the last PSDU byte is due
+     - a trailer that is aborted, and complete exactly when all P bytes left
+   * - ``+test=result_order``
+     - the same frames, with FRAME_RESULT read once a frame at every cycle from 6 before to 4 after the trailer, and branch 0 switched off in every other frame
+     - each answer is the old trailer with the old count or the new trailer with the new count
+   * - ``+test=cck_clean``
+     - a 5.5 Mb/s frame of 800 bytes and an 11 Mb/s frame of 1,500 bytes with no noise, each radio within 25 ppm, FREQ read every 20 us
+     - every byte and FREQ within 30 steps through long CCK frames, which fails at ``CORRELATORS`` of 16 when the trim takes a chip of the next symbol
+   * - ``+test=stale_lane_reset``, ``stale_branch_enable``, ``stale_reader_hold``, and ``stale_lane_reset +threshold=40``
+     - pairs of a 160-byte 11 Mb/s and a 20-byte 2 Mb/s frame, branch 0 taken out for 0.9 us at payload byte 40 of the first, SEARCH_THRESHOLD 0x20 or 0x40
+     - a search cleared with a correlation in flight starts afresh, and the next frame arrives whole with every branch
+   * - ``+test=threshold_zero``
+     - SEARCH_THRESHOLD written 0, then 11 Mb/s long-preamble frames with antennas 26.0, 27.5, 12.6 and 0.9 chips late
+     - alignment to the latest antenna, every branch combined, and the receive latency
+
 After every frame received whole, each run reads BRANCH and FREQ of every combined branch and checks the deskew within 2.5 chips of the case's delay, at least the slips that the case's clock offsets force, and the frequency within 30 steps of the case's carrier offset.
 The overrun run holds each branch in turn, and the rate and drift runs keep a register read outstanding through every frame, so answers meet header, payload and trailer bytes.
 
