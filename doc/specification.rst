@@ -652,8 +652,8 @@ Every frame run prints ``FIGURE loop_latency_cycles`` and ``FIGURE rx_latency_ns
      - ``rx_enable`` cleared in mid-frame, one and then two reads during a frame followed by the write that clears ``rx_enable``, reads while receive is off, a core reset and a lane reset while receive is off each followed by an access in the first cycle after
      - the aborted trailer, nested status packets, a write never held behind a frame, the ungated status path
    * - ``+test=overrun``
-     - ``reader_hold`` set on one branch while its lane keeps writing
-     - the overrun flag rises, and is cleared when ``rx_enable`` rises
+     - ``reader_hold`` set on one branch while its lane keeps writing, then a reset of lane 1 with its reader held
+     - the overrun flag rises, and is cleared when ``rx_enable`` rises; after the lane reset no flag rises while the reader has not caught up
    * - ``+test=noisy55 +append=cck_ties``
      - 5.5 Mb/s frame at the lowest signal-to-noise ratio at which the four-codeword rule decodes every byte, then an 11 Mb/s frame on one noise-free branch in which nine symbols rank 1 to 5 steps above another codeword of the correlators for codewords 32 to 47, so close that an error in a correlator's low bits decides the other one
      - the four legal codewords at 5.5 Mb/s, and the exact correlation and ranking arithmetic at a near-tie

@@ -61,10 +61,10 @@ CASES = {
         seed=51, short=True, frames=[(RATE_11, 10)] * 13, gap=20 * US,
         gains=[0.8, 0.6, 0.9, 0.7], deskews=[12, 0, 30, 5],
         carriers=[70 * KHZ, -110 * KHZ, 20 * KHZ, -50 * KHZ], snr_db=20),
-    # frames 2 and 7 lock where the descrambler's first outputs after lock, behind a zero-filled shift register,
+    # frames 3 and 4 lock where the descrambler's first outputs after lock, behind a zero-filled shift register,
     # would read as the long SFD
     "sfd_lock": dict(
-        seed=113, short=False,
+        seed=1025, short=False,
         frames=[(RATE_1, 1), (RATE_2, 1), (RATE_5_5, 1), (RATE_11, 1), (RATE_2, 1), (RATE_1, 1), (RATE_11, 1),
                 (RATE_5_5, 1)],
         gap=20 * US,

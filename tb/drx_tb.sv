@@ -1546,6 +1546,7 @@ module drx_tb;
     overrun_sequence(0, "", 0);
     overrun_sequence(2, "", 0);
     overrun_sequence(3, "", 0);
+    overrun_after_lane_reset(1);
     link_release();
     if ($realtime > frame_start_ns[0] - 10000.0)
       fail("the overrun sequences ran into frame 0");
@@ -1799,6 +1800,28 @@ module drx_tb;
     end
     end_after_frame(frame_count - 1);
   endtask
+
+  // overrun check after a lane reset
+
+  // a lane reset with the branch's reader held leaves the read pointer where it stood, so the ring may never
+  // report the lane caught up and the lane may never raise its overrun flag, however far its writes run
+  task automatic overrun_after_lane_reset(input int k);
+    longint taken;
+    $display("lane %0d reset with reader_hold on branch %0d", k, k);
+    model_overrun_known = 0;
+    write_register(REGISTER_CONTROL, RECEIVE_ON | (16'h0100 << k));
+    lane_reset_assert(k);
+    wait_until($realtime + 1000.0);
+    lane_reset_release(k);
+    wait_until($realtime + 55000.0);
+    cfg_read_expect(REGISTER_STATUS, 16'h0001, 16'h03C3, READ_VALUE, 0, 0, 0, taken);
+    write_register(REGISTER_CONTROL, RECEIVE_ON);
+    wait_until($realtime + 10000.0);
+    cfg_read_expect(REGISTER_STATUS, 16'h0001, 16'h03C3, READ_VALUE, 0, 0, 0, taken);
+    wait_answers();
+    model_overrun_known = 1;
+  endtask
+
 
   // end of run
 
