@@ -9,13 +9,13 @@ END UNITS
 MACRO drx
   FOREIGN drx 0 0 ;
   CLASS BLOCK ;
-  SIZE 2692.32 BY 1795.5 ;
+  SIZE 2698.56 BY 1799.28 ;
   PIN ant0_clk
     DIRECTION INPUT ;
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  873.45 0 873.75 1 ;
+        RECT  874.41 0 874.71 1 ;
     END
   END ant0_clk
   PIN ant0_data[0]
@@ -23,7 +23,7 @@ MACRO drx
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  854.25 0 854.55 1 ;
+        RECT  855.21 0 855.51 1 ;
     END
   END ant0_data[0]
   PIN ant0_data[1]
@@ -31,7 +31,7 @@ MACRO drx
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  859.05 0 859.35 1 ;
+        RECT  860.01 0 860.31 1 ;
     END
   END ant0_data[1]
   PIN ant0_data[2]
@@ -39,7 +39,7 @@ MACRO drx
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  863.85 0 864.15 1 ;
+        RECT  864.81 0 865.11 1 ;
     END
   END ant0_data[2]
   PIN ant0_data[3]
@@ -47,7 +47,7 @@ MACRO drx
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  868.65 0 868.95 1 ;
+        RECT  869.61 0 869.91 1 ;
     END
   END ant0_data[3]
   PIN ant0_data[4]
@@ -55,7 +55,7 @@ MACRO drx
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  878.25 0 878.55 1 ;
+        RECT  879.21 0 879.51 1 ;
     END
   END ant0_data[4]
   PIN ant0_data[5]
@@ -63,7 +63,7 @@ MACRO drx
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  883.05 0 883.35 1 ;
+        RECT  884.01 0 884.31 1 ;
     END
   END ant0_data[5]
   PIN ant0_data[6]
@@ -71,7 +71,7 @@ MACRO drx
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  887.85 0 888.15 1 ;
+        RECT  888.81 0 889.11 1 ;
     END
   END ant0_data[6]
   PIN ant0_data[7]
@@ -79,7 +79,7 @@ MACRO drx
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  892.65 0 892.95 1 ;
+        RECT  893.61 0 893.91 1 ;
     END
   END ant0_data[7]
   PIN ant0_rst_n
@@ -87,7 +87,7 @@ MACRO drx
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  844.65 0 844.95 1 ;
+        RECT  845.61 0 845.91 1 ;
     END
   END ant0_rst_n
   PIN ant0_scan_in
@@ -95,7 +95,7 @@ MACRO drx
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  849.45 0 849.75 1 ;
+        RECT  850.41 0 850.71 1 ;
     END
   END ant0_scan_in
   PIN ant0_scan_out
@@ -103,7 +103,7 @@ MACRO drx
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  897.45 0 897.75 1 ;
+        RECT  898.41 0 898.71 1 ;
     END
   END ant0_scan_out
   PIN ant1_clk
@@ -111,7 +111,7 @@ MACRO drx
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  1190.25 0 1190.55 1 ;
+        RECT  1192.65 0 1192.95 1 ;
     END
   END ant1_clk
   PIN ant1_data[0]
@@ -119,7 +119,7 @@ MACRO drx
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  1171.05 0 1171.35 1 ;
+        RECT  1173.45 0 1173.75 1 ;
     END
   END ant1_data[0]
   PIN ant1_data[1]
@@ -127,7 +127,7 @@ MACRO drx
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  1175.85 0 1176.15 1 ;
+        RECT  1178.25 0 1178.55 1 ;
     END
   END ant1_data[1]
   PIN ant1_data[2]
@@ -135,7 +135,7 @@ MACRO drx
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  1180.65 0 1180.95 1 ;
+        RECT  1183.05 0 1183.35 1 ;
     END
   END ant1_data[2]
   PIN ant1_data[3]
@@ -143,7 +143,7 @@ MACRO drx
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  1185.45 0 1185.75 1 ;
+        RECT  1187.85 0 1188.15 1 ;
     END
   END ant1_data[3]
   PIN ant1_data[4]
@@ -151,7 +151,7 @@ MACRO drx
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  1195.05 0 1195.35 1 ;
+        RECT  1197.45 0 1197.75 1 ;
     END
   END ant1_data[4]
   PIN ant1_data[5]
@@ -159,7 +159,7 @@ MACRO drx
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  1199.85 0 1200.15 1 ;
+        RECT  1202.25 0 1202.55 1 ;
     END
   END ant1_data[5]
   PIN ant1_data[6]
@@ -167,7 +167,7 @@ MACRO drx
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  1204.65 0 1204.95 1 ;
+        RECT  1207.05 0 1207.35 1 ;
     END
   END ant1_data[6]
   PIN ant1_data[7]
@@ -175,7 +175,7 @@ MACRO drx
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  1209.45 0 1209.75 1 ;
+        RECT  1211.85 0 1212.15 1 ;
     END
   END ant1_data[7]
   PIN ant1_rst_n
@@ -183,7 +183,7 @@ MACRO drx
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  1161.45 0 1161.75 1 ;
+        RECT  1163.85 0 1164.15 1 ;
     END
   END ant1_rst_n
   PIN ant1_scan_in
@@ -191,7 +191,7 @@ MACRO drx
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  1166.25 0 1166.55 1 ;
+        RECT  1168.65 0 1168.95 1 ;
     END
   END ant1_scan_in
   PIN ant1_scan_out
@@ -199,7 +199,7 @@ MACRO drx
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  1214.25 0 1214.55 1 ;
+        RECT  1216.65 0 1216.95 1 ;
     END
   END ant1_scan_out
   PIN ant2_clk
@@ -207,7 +207,7 @@ MACRO drx
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  1506.57 0 1506.87 1 ;
+        RECT  1510.41 0 1510.71 1 ;
     END
   END ant2_clk
   PIN ant2_data[0]
@@ -215,7 +215,7 @@ MACRO drx
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  1487.37 0 1487.67 1 ;
+        RECT  1491.21 0 1491.51 1 ;
     END
   END ant2_data[0]
   PIN ant2_data[1]
@@ -223,7 +223,7 @@ MACRO drx
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  1492.17 0 1492.47 1 ;
+        RECT  1496.01 0 1496.31 1 ;
     END
   END ant2_data[1]
   PIN ant2_data[2]
@@ -231,7 +231,7 @@ MACRO drx
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  1496.97 0 1497.27 1 ;
+        RECT  1500.81 0 1501.11 1 ;
     END
   END ant2_data[2]
   PIN ant2_data[3]
@@ -239,7 +239,7 @@ MACRO drx
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  1501.77 0 1502.07 1 ;
+        RECT  1505.61 0 1505.91 1 ;
     END
   END ant2_data[3]
   PIN ant2_data[4]
@@ -247,7 +247,7 @@ MACRO drx
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  1511.37 0 1511.67 1 ;
+        RECT  1515.21 0 1515.51 1 ;
     END
   END ant2_data[4]
   PIN ant2_data[5]
@@ -255,7 +255,7 @@ MACRO drx
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  1516.17 0 1516.47 1 ;
+        RECT  1520.01 0 1520.31 1 ;
     END
   END ant2_data[5]
   PIN ant2_data[6]
@@ -263,7 +263,7 @@ MACRO drx
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  1520.97 0 1521.27 1 ;
+        RECT  1524.81 0 1525.11 1 ;
     END
   END ant2_data[6]
   PIN ant2_data[7]
@@ -271,7 +271,7 @@ MACRO drx
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  1525.77 0 1526.07 1 ;
+        RECT  1529.61 0 1529.91 1 ;
     END
   END ant2_data[7]
   PIN ant2_rst_n
@@ -279,7 +279,7 @@ MACRO drx
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  1477.77 0 1478.07 1 ;
+        RECT  1481.61 0 1481.91 1 ;
     END
   END ant2_rst_n
   PIN ant2_scan_in
@@ -287,7 +287,7 @@ MACRO drx
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  1482.57 0 1482.87 1 ;
+        RECT  1486.41 0 1486.71 1 ;
     END
   END ant2_scan_in
   PIN ant2_scan_out
@@ -295,7 +295,7 @@ MACRO drx
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  1530.57 0 1530.87 1 ;
+        RECT  1534.41 0 1534.71 1 ;
     END
   END ant2_scan_out
   PIN ant3_clk
@@ -303,7 +303,7 @@ MACRO drx
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  1823.37 0 1823.67 1 ;
+        RECT  1828.65 0 1828.95 1 ;
     END
   END ant3_clk
   PIN ant3_data[0]
@@ -311,7 +311,7 @@ MACRO drx
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  1804.17 0 1804.47 1 ;
+        RECT  1809.45 0 1809.75 1 ;
     END
   END ant3_data[0]
   PIN ant3_data[1]
@@ -319,7 +319,7 @@ MACRO drx
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  1808.97 0 1809.27 1 ;
+        RECT  1814.25 0 1814.55 1 ;
     END
   END ant3_data[1]
   PIN ant3_data[2]
@@ -327,7 +327,7 @@ MACRO drx
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  1813.77 0 1814.07 1 ;
+        RECT  1819.05 0 1819.35 1 ;
     END
   END ant3_data[2]
   PIN ant3_data[3]
@@ -335,7 +335,7 @@ MACRO drx
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  1818.57 0 1818.87 1 ;
+        RECT  1823.85 0 1824.15 1 ;
     END
   END ant3_data[3]
   PIN ant3_data[4]
@@ -343,7 +343,7 @@ MACRO drx
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  1828.17 0 1828.47 1 ;
+        RECT  1833.45 0 1833.75 1 ;
     END
   END ant3_data[4]
   PIN ant3_data[5]
@@ -351,7 +351,7 @@ MACRO drx
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  1832.97 0 1833.27 1 ;
+        RECT  1838.25 0 1838.55 1 ;
     END
   END ant3_data[5]
   PIN ant3_data[6]
@@ -359,7 +359,7 @@ MACRO drx
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  1837.77 0 1838.07 1 ;
+        RECT  1843.05 0 1843.35 1 ;
     END
   END ant3_data[6]
   PIN ant3_data[7]
@@ -367,7 +367,7 @@ MACRO drx
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  1842.57 0 1842.87 1 ;
+        RECT  1847.85 0 1848.15 1 ;
     END
   END ant3_data[7]
   PIN ant3_rst_n
@@ -375,7 +375,7 @@ MACRO drx
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  1794.57 0 1794.87 1 ;
+        RECT  1799.85 0 1800.15 1 ;
     END
   END ant3_rst_n
   PIN ant3_scan_in
@@ -383,7 +383,7 @@ MACRO drx
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  1799.37 0 1799.67 1 ;
+        RECT  1804.65 0 1804.95 1 ;
     END
   END ant3_scan_in
   PIN ant3_scan_out
@@ -391,7 +391,7 @@ MACRO drx
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  1847.37 0 1847.67 1 ;
+        RECT  1852.65 0 1852.95 1 ;
     END
   END ant3_scan_out
   PIN core_clk
@@ -399,7 +399,7 @@ MACRO drx
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  1346.25 1794.5 1346.55 1795.5 ;
+        RECT  1349.13 1798.28 1349.43 1799.28 ;
     END
   END core_clk
   PIN core_rst_n
@@ -407,7 +407,7 @@ MACRO drx
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  1341.45 1794.5 1341.75 1795.5 ;
+        RECT  1344.33 1798.28 1344.63 1799.28 ;
     END
   END core_rst_n
   PIN core_scan_in[0]
@@ -415,7 +415,7 @@ MACRO drx
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  2585.13 1794.5 2585.43 1795.5 ;
+        RECT  2591.37 1798.28 2591.67 1799.28 ;
     END
   END core_scan_in[0]
   PIN core_scan_in[1]
@@ -423,7 +423,7 @@ MACRO drx
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  2589.93 1794.5 2590.23 1795.5 ;
+        RECT  2596.17 1798.28 2596.47 1799.28 ;
     END
   END core_scan_in[1]
   PIN core_scan_in[2]
@@ -431,7 +431,7 @@ MACRO drx
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  2594.73 1794.5 2595.03 1795.5 ;
+        RECT  2600.97 1798.28 2601.27 1799.28 ;
     END
   END core_scan_in[2]
   PIN core_scan_in[3]
@@ -439,7 +439,7 @@ MACRO drx
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  2599.53 1794.5 2599.83 1795.5 ;
+        RECT  2605.77 1798.28 2606.07 1799.28 ;
     END
   END core_scan_in[3]
   PIN core_scan_in[4]
@@ -447,7 +447,7 @@ MACRO drx
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  2604.33 1794.5 2604.63 1795.5 ;
+        RECT  2610.57 1798.28 2610.87 1799.28 ;
     END
   END core_scan_in[4]
   PIN core_scan_in[5]
@@ -455,7 +455,7 @@ MACRO drx
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  2609.13 1794.5 2609.43 1795.5 ;
+        RECT  2615.37 1798.28 2615.67 1799.28 ;
     END
   END core_scan_in[5]
   PIN core_scan_in[6]
@@ -463,7 +463,7 @@ MACRO drx
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  2613.93 1794.5 2614.23 1795.5 ;
+        RECT  2620.17 1798.28 2620.47 1799.28 ;
     END
   END core_scan_in[6]
   PIN core_scan_in[7]
@@ -471,7 +471,7 @@ MACRO drx
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  2618.73 1794.5 2619.03 1795.5 ;
+        RECT  2624.97 1798.28 2625.27 1799.28 ;
     END
   END core_scan_in[7]
   PIN core_scan_out[0]
@@ -479,7 +479,7 @@ MACRO drx
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  2623.53 1794.5 2623.83 1795.5 ;
+        RECT  2629.77 1798.28 2630.07 1799.28 ;
     END
   END core_scan_out[0]
   PIN core_scan_out[1]
@@ -487,7 +487,7 @@ MACRO drx
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  2628.33 1794.5 2628.63 1795.5 ;
+        RECT  2634.57 1798.28 2634.87 1799.28 ;
     END
   END core_scan_out[1]
   PIN core_scan_out[2]
@@ -495,7 +495,7 @@ MACRO drx
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  2633.13 1794.5 2633.43 1795.5 ;
+        RECT  2639.37 1798.28 2639.67 1799.28 ;
     END
   END core_scan_out[2]
   PIN core_scan_out[3]
@@ -503,7 +503,7 @@ MACRO drx
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  2637.93 1794.5 2638.23 1795.5 ;
+        RECT  2644.17 1798.28 2644.47 1799.28 ;
     END
   END core_scan_out[3]
   PIN core_scan_out[4]
@@ -511,7 +511,7 @@ MACRO drx
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  2642.73 1794.5 2643.03 1795.5 ;
+        RECT  2648.97 1798.28 2649.27 1799.28 ;
     END
   END core_scan_out[4]
   PIN core_scan_out[5]
@@ -519,7 +519,7 @@ MACRO drx
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  2647.53 1794.5 2647.83 1795.5 ;
+        RECT  2653.77 1798.28 2654.07 1799.28 ;
     END
   END core_scan_out[5]
   PIN core_scan_out[6]
@@ -527,7 +527,7 @@ MACRO drx
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  2652.33 1794.5 2652.63 1795.5 ;
+        RECT  2658.57 1798.28 2658.87 1799.28 ;
     END
   END core_scan_out[6]
   PIN core_scan_out[7]
@@ -535,7 +535,7 @@ MACRO drx
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  2657.13 1794.5 2657.43 1795.5 ;
+        RECT  2663.37 1798.28 2663.67 1799.28 ;
     END
   END core_scan_out[7]
   PIN mac_cfg_data[0]
@@ -543,7 +543,7 @@ MACRO drx
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  1545.93 1794.5 1546.23 1795.5 ;
+        RECT  1549.29 1798.28 1549.59 1799.28 ;
     END
   END mac_cfg_data[0]
   PIN mac_cfg_data[1]
@@ -551,7 +551,7 @@ MACRO drx
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  1550.73 1794.5 1551.03 1795.5 ;
+        RECT  1554.09 1798.28 1554.39 1799.28 ;
     END
   END mac_cfg_data[1]
   PIN mac_cfg_data[2]
@@ -559,7 +559,7 @@ MACRO drx
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  1555.53 1794.5 1555.83 1795.5 ;
+        RECT  1558.89 1798.28 1559.19 1799.28 ;
     END
   END mac_cfg_data[2]
   PIN mac_cfg_data[3]
@@ -567,7 +567,7 @@ MACRO drx
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  1560.33 1794.5 1560.63 1795.5 ;
+        RECT  1563.69 1798.28 1563.99 1799.28 ;
     END
   END mac_cfg_data[3]
   PIN mac_cfg_data[4]
@@ -575,7 +575,7 @@ MACRO drx
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  1565.13 1794.5 1565.43 1795.5 ;
+        RECT  1568.49 1798.28 1568.79 1799.28 ;
     END
   END mac_cfg_data[4]
   PIN mac_cfg_data[5]
@@ -583,7 +583,7 @@ MACRO drx
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  1569.93 1794.5 1570.23 1795.5 ;
+        RECT  1573.29 1798.28 1573.59 1799.28 ;
     END
   END mac_cfg_data[5]
   PIN mac_cfg_data[6]
@@ -591,7 +591,7 @@ MACRO drx
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  1574.73 1794.5 1575.03 1795.5 ;
+        RECT  1578.09 1798.28 1578.39 1799.28 ;
     END
   END mac_cfg_data[6]
   PIN mac_cfg_data[7]
@@ -599,7 +599,7 @@ MACRO drx
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  1579.53 1794.5 1579.83 1795.5 ;
+        RECT  1582.89 1798.28 1583.19 1799.28 ;
     END
   END mac_cfg_data[7]
   PIN mac_cfg_ready
@@ -607,7 +607,7 @@ MACRO drx
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  1589.13 1794.5 1589.43 1795.5 ;
+        RECT  1592.49 1798.28 1592.79 1799.28 ;
     END
   END mac_cfg_ready
   PIN mac_cfg_valid
@@ -615,7 +615,7 @@ MACRO drx
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  1584.33 1794.5 1584.63 1795.5 ;
+        RECT  1587.69 1798.28 1587.99 1799.28 ;
     END
   END mac_cfg_valid
   PIN mac_rx_data[0]
@@ -623,7 +623,7 @@ MACRO drx
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  1096.17 1794.5 1096.47 1795.5 ;
+        RECT  1099.05 1798.28 1099.35 1799.28 ;
     END
   END mac_rx_data[0]
   PIN mac_rx_data[1]
@@ -631,7 +631,7 @@ MACRO drx
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  1100.97 1794.5 1101.27 1795.5 ;
+        RECT  1103.85 1798.28 1104.15 1799.28 ;
     END
   END mac_rx_data[1]
   PIN mac_rx_data[2]
@@ -639,7 +639,7 @@ MACRO drx
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  1105.77 1794.5 1106.07 1795.5 ;
+        RECT  1108.65 1798.28 1108.95 1799.28 ;
     END
   END mac_rx_data[2]
   PIN mac_rx_data[3]
@@ -647,7 +647,7 @@ MACRO drx
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  1110.57 1794.5 1110.87 1795.5 ;
+        RECT  1113.45 1798.28 1113.75 1799.28 ;
     END
   END mac_rx_data[3]
   PIN mac_rx_data[4]
@@ -655,7 +655,7 @@ MACRO drx
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  1115.37 1794.5 1115.67 1795.5 ;
+        RECT  1118.25 1798.28 1118.55 1799.28 ;
     END
   END mac_rx_data[4]
   PIN mac_rx_data[5]
@@ -663,7 +663,7 @@ MACRO drx
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  1120.17 1794.5 1120.47 1795.5 ;
+        RECT  1123.05 1798.28 1123.35 1799.28 ;
     END
   END mac_rx_data[5]
   PIN mac_rx_data[6]
@@ -671,7 +671,7 @@ MACRO drx
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  1124.97 1794.5 1125.27 1795.5 ;
+        RECT  1127.85 1798.28 1128.15 1799.28 ;
     END
   END mac_rx_data[6]
   PIN mac_rx_data[7]
@@ -679,7 +679,7 @@ MACRO drx
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  1129.77 1794.5 1130.07 1795.5 ;
+        RECT  1132.65 1798.28 1132.95 1799.28 ;
     END
   END mac_rx_data[7]
   PIN mac_rx_first
@@ -687,7 +687,7 @@ MACRO drx
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  1139.37 1794.5 1139.67 1795.5 ;
+        RECT  1142.25 1798.28 1142.55 1799.28 ;
     END
   END mac_rx_first
   PIN mac_rx_last
@@ -695,7 +695,7 @@ MACRO drx
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  1144.17 1794.5 1144.47 1795.5 ;
+        RECT  1147.05 1798.28 1147.35 1799.28 ;
     END
   END mac_rx_last
   PIN mac_rx_valid
@@ -703,7 +703,7 @@ MACRO drx
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  1134.57 1794.5 1134.87 1795.5 ;
+        RECT  1137.45 1798.28 1137.75 1799.28 ;
     END
   END mac_rx_valid
   PIN scan_en
@@ -711,7 +711,7 @@ MACRO drx
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  2575.53 1794.5 2575.83 1795.5 ;
+        RECT  2581.77 1798.28 2582.07 1799.28 ;
     END
   END scan_en
   PIN test_mode
@@ -719,7 +719,7 @@ MACRO drx
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  2580.33 1794.5 2580.63 1795.5 ;
+        RECT  2586.57 1798.28 2586.87 1799.28 ;
     END
   END test_mode
   PIN VSS
@@ -727,42 +727,42 @@ MACRO drx
     USE GROUND ;
     PORT
       LAYER TopMetal1 ;
-        RECT  2668.58 11.12 2670.78 1784.38 ;
-        RECT  2592.98 11.12 2595.18 1784.38 ;
-        RECT  2517.38 11.12 2519.58 1784.38 ;
-        RECT  2441.78 11.12 2443.98 1784.38 ;
-        RECT  2366.18 11.12 2368.38 1784.38 ;
-        RECT  2290.58 11.12 2292.78 1784.38 ;
-        RECT  2214.98 11.12 2217.18 1784.38 ;
-        RECT  2139.38 11.12 2141.58 1784.38 ;
-        RECT  2063.78 11.12 2065.98 1784.38 ;
-        RECT  1988.18 11.12 1990.38 1784.38 ;
-        RECT  1912.58 10.71 1914.78 1784.38 ;
-        RECT  1836.98 10.71 1839.18 1784.38 ;
-        RECT  1761.38 10.71 1763.58 1784.38 ;
-        RECT  1685.78 10.71 1687.98 1784.38 ;
-        RECT  1610.18 10.71 1612.38 1784.38 ;
-        RECT  1534.58 10.71 1536.78 1784.38 ;
-        RECT  1458.98 10.71 1461.18 1784.38 ;
-        RECT  1383.38 10.71 1385.58 1784.38 ;
-        RECT  1307.78 10.71 1309.98 1784.38 ;
-        RECT  1232.18 10.71 1234.38 1784.38 ;
-        RECT  1156.58 10.71 1158.78 1784.38 ;
-        RECT  1080.98 10.71 1083.18 1784.38 ;
-        RECT  1005.38 10.71 1007.58 1784.38 ;
-        RECT  929.78 10.71 931.98 1784.38 ;
-        RECT  854.18 10.71 856.38 1784.38 ;
-        RECT  778.58 10.71 780.78 1784.38 ;
-        RECT  702.98 11.12 705.18 1784.38 ;
-        RECT  627.38 11.12 629.58 1784.38 ;
-        RECT  551.78 11.12 553.98 1784.38 ;
-        RECT  476.18 11.12 478.38 1784.38 ;
-        RECT  400.58 11.12 402.78 1784.38 ;
-        RECT  324.98 11.12 327.18 1784.38 ;
-        RECT  249.38 11.12 251.58 1784.38 ;
-        RECT  173.78 11.12 175.98 1784.38 ;
-        RECT  98.18 11.12 100.38 1784.38 ;
-        RECT  22.58 11.12 24.78 1784.38 ;
+        RECT  2668.58 11.12 2670.78 1788.57 ;
+        RECT  2592.98 11.12 2595.18 1788.57 ;
+        RECT  2517.38 11.12 2519.58 1788.57 ;
+        RECT  2441.78 11.12 2443.98 1788.57 ;
+        RECT  2366.18 11.12 2368.38 1788.57 ;
+        RECT  2290.58 11.12 2292.78 1788.57 ;
+        RECT  2214.98 11.12 2217.18 1788.57 ;
+        RECT  2139.38 11.12 2141.58 1788.57 ;
+        RECT  2063.78 11.12 2065.98 1788.57 ;
+        RECT  1988.18 11.12 1990.38 1788.57 ;
+        RECT  1912.58 10.71 1914.78 1788.57 ;
+        RECT  1836.98 10.71 1839.18 1788.57 ;
+        RECT  1761.38 10.71 1763.58 1788.57 ;
+        RECT  1685.78 10.71 1687.98 1788.57 ;
+        RECT  1610.18 10.71 1612.38 1788.57 ;
+        RECT  1534.58 10.71 1536.78 1788.57 ;
+        RECT  1458.98 10.71 1461.18 1788.57 ;
+        RECT  1383.38 10.71 1385.58 1788.57 ;
+        RECT  1307.78 10.71 1309.98 1788.57 ;
+        RECT  1232.18 10.71 1234.38 1788.57 ;
+        RECT  1156.58 10.71 1158.78 1788.57 ;
+        RECT  1080.98 10.71 1083.18 1788.57 ;
+        RECT  1005.38 10.71 1007.58 1788.57 ;
+        RECT  929.78 10.71 931.98 1788.57 ;
+        RECT  854.18 10.71 856.38 1788.57 ;
+        RECT  778.58 10.71 780.78 1788.57 ;
+        RECT  702.98 11.12 705.18 1788.57 ;
+        RECT  627.38 11.12 629.58 1788.57 ;
+        RECT  551.78 11.12 553.98 1788.57 ;
+        RECT  476.18 11.12 478.38 1788.57 ;
+        RECT  400.58 11.12 402.78 1788.57 ;
+        RECT  324.98 11.12 327.18 1788.57 ;
+        RECT  249.38 11.12 251.58 1788.57 ;
+        RECT  173.78 11.12 175.98 1788.57 ;
+        RECT  98.18 11.12 100.38 1788.57 ;
+        RECT  22.58 11.12 24.78 1788.57 ;
     END
   END VSS
   PIN VDD
@@ -770,55 +770,55 @@ MACRO drx
     USE POWER ;
     PORT
       LAYER TopMetal1 ;
-        RECT  2674.78 11.12 2676.98 1784.79 ;
-        RECT  2599.18 11.12 2601.38 1784.79 ;
-        RECT  2523.58 11.12 2525.78 1784.79 ;
-        RECT  2447.98 11.12 2450.18 1784.79 ;
-        RECT  2372.38 11.12 2374.58 1784.79 ;
-        RECT  2296.78 11.12 2298.98 1784.79 ;
-        RECT  2221.18 11.12 2223.38 1784.79 ;
-        RECT  2145.58 11.12 2147.78 1784.79 ;
-        RECT  2069.98 11.12 2072.18 1784.79 ;
-        RECT  1994.38 11.12 1996.58 1784.79 ;
-        RECT  1918.78 11.12 1920.98 1784.79 ;
-        RECT  1843.18 11.12 1845.38 1784.79 ;
-        RECT  1767.58 11.12 1769.78 1784.79 ;
-        RECT  1691.98 11.12 1694.18 1784.79 ;
-        RECT  1616.38 11.12 1618.58 1784.79 ;
-        RECT  1540.78 11.12 1542.98 1784.79 ;
-        RECT  1465.18 11.12 1467.38 1784.79 ;
-        RECT  1389.58 11.12 1391.78 1784.79 ;
-        RECT  1313.98 11.12 1316.18 1784.79 ;
-        RECT  1238.38 11.12 1240.58 1784.79 ;
-        RECT  1162.78 11.12 1164.98 1784.79 ;
-        RECT  1087.18 11.12 1089.38 1784.79 ;
-        RECT  1011.58 11.12 1013.78 1784.79 ;
-        RECT  935.98 11.12 938.18 1784.79 ;
-        RECT  860.38 11.12 862.58 1784.79 ;
-        RECT  784.78 11.12 786.98 1784.79 ;
-        RECT  709.18 11.12 711.38 1784.79 ;
-        RECT  633.58 11.12 635.78 1784.79 ;
-        RECT  557.98 11.12 560.18 1784.79 ;
-        RECT  482.38 11.12 484.58 1784.79 ;
-        RECT  406.78 11.12 408.98 1784.79 ;
-        RECT  331.18 11.12 333.38 1784.79 ;
-        RECT  255.58 11.12 257.78 1784.79 ;
-        RECT  179.98 11.12 182.18 1784.79 ;
-        RECT  104.38 11.12 106.58 1784.79 ;
-        RECT  28.78 11.12 30.98 1784.79 ;
+        RECT  2674.78 11.12 2676.98 1788.16 ;
+        RECT  2599.18 11.12 2601.38 1788.16 ;
+        RECT  2523.58 11.12 2525.78 1788.16 ;
+        RECT  2447.98 11.12 2450.18 1788.16 ;
+        RECT  2372.38 11.12 2374.58 1788.16 ;
+        RECT  2296.78 11.12 2298.98 1788.16 ;
+        RECT  2221.18 11.12 2223.38 1788.16 ;
+        RECT  2145.58 11.12 2147.78 1788.16 ;
+        RECT  2069.98 11.12 2072.18 1788.16 ;
+        RECT  1994.38 11.12 1996.58 1788.16 ;
+        RECT  1918.78 11.12 1920.98 1788.16 ;
+        RECT  1843.18 11.12 1845.38 1788.16 ;
+        RECT  1767.58 11.12 1769.78 1788.16 ;
+        RECT  1691.98 11.12 1694.18 1788.16 ;
+        RECT  1616.38 11.12 1618.58 1788.16 ;
+        RECT  1540.78 11.12 1542.98 1788.16 ;
+        RECT  1465.18 11.12 1467.38 1788.16 ;
+        RECT  1389.58 11.12 1391.78 1788.16 ;
+        RECT  1313.98 11.12 1316.18 1788.16 ;
+        RECT  1238.38 11.12 1240.58 1788.16 ;
+        RECT  1162.78 11.12 1164.98 1788.16 ;
+        RECT  1087.18 11.12 1089.38 1788.16 ;
+        RECT  1011.58 11.12 1013.78 1788.16 ;
+        RECT  935.98 11.12 938.18 1788.16 ;
+        RECT  860.38 11.12 862.58 1788.16 ;
+        RECT  784.78 11.12 786.98 1788.16 ;
+        RECT  709.18 11.12 711.38 1788.16 ;
+        RECT  633.58 11.12 635.78 1788.16 ;
+        RECT  557.98 11.12 560.18 1788.16 ;
+        RECT  482.38 11.12 484.58 1788.16 ;
+        RECT  406.78 11.12 408.98 1788.16 ;
+        RECT  331.18 11.12 333.38 1788.16 ;
+        RECT  255.58 11.12 257.78 1788.16 ;
+        RECT  179.98 11.12 182.18 1788.16 ;
+        RECT  104.38 11.12 106.58 1788.16 ;
+        RECT  28.78 11.12 30.98 1788.16 ;
     END
   END VDD
   OBS
     LAYER Metal1 ;
-     RECT  1.775 0 2682.24 1795.5 ;
+     RECT  1.775 0 2688.48 1799.28 ;
     LAYER Metal2 ;
-     RECT  1.775 0 2682.24 1795.5 ;
+     RECT  1.775 0 2688.48 1799.28 ;
     LAYER Metal3 ;
-     RECT  1.775 0 2682.24 1795.5 ;
+     RECT  1.775 0 2688.48 1799.28 ;
     LAYER Metal4 ;
-     RECT  1.775 0 2682.24 1795.5 ;
+     RECT  1.775 0 2688.48 1799.28 ;
     LAYER Metal5 ;
-     RECT  1.775 0 2682.24 1795.5 ;
+     RECT  1.775 0 2688.48 1799.28 ;
   END
 END drx
 END LIBRARY
