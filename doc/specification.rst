@@ -652,8 +652,8 @@ Every frame run prints ``FIGURE loop_latency_cycles`` and ``FIGURE rx_latency_ns
      - ``rx_enable`` cleared in mid-frame, one and then two reads during a frame followed by the write that clears ``rx_enable``, reads while receive is off, a core reset and a lane reset while receive is off each followed by an access in the first cycle after
      - the aborted trailer, nested status packets, a write never held behind a frame, the ungated status path
    * - ``+test=overrun``
-     - ``reader_hold`` set on one branch while its lane keeps writing, then a reset of lane 1 with its reader held
-     - the overrun flag rises, and is cleared when ``rx_enable`` rises; after the lane reset no flag rises while the reader has not caught up
+     - ``reader_hold`` set on one branch while its lane keeps writing
+     - the overrun flag rises, and is cleared when ``rx_enable`` rises
    * - ``+test=noisy55 +append=cck_ties``
      - 5.5 Mb/s frame at the lowest signal-to-noise ratio at which the four-codeword rule decodes every byte, then an 11 Mb/s frame on one noise-free branch in which nine symbols rank 1 to 5 steps above another codeword of the correlators for codewords 32 to 47, so close that an error in a correlator's low bits decides the other one
      - the four legal codewords at 5.5 Mb/s, and the exact correlation and ranking arithmetic at a near-tie
@@ -667,8 +667,9 @@ Every frame run prints ``FIGURE loop_latency_cycles`` and ``FIGURE rx_latency_ns
      - 2 Mb/s frame with lanes 0 and 1 at +300 and -300 ppm, a stress far beyond the 25 ppm of the radios
      - early-late phase steps and read-pointer slips, counted in BRANCH0 to BRANCH3
 
-A second set of runs of the same testbench targets receiver defects found after the RTL freeze.
-The sign-off command runs them for coverage and mutants, and ``make bench-widths`` runs them with the main runs at ``CORRELATORS`` of 16 and 8.
+The testbench above is locked as it stood when the RTL was frozen.
+A second bench, ``drx_receiver_tb``, holds the same checks and tasks and adds runs for receiver defects found after the freeze.
+The sign-off command runs it for coverage and mutants, and ``make bench-widths`` runs both benches at ``CORRELATORS`` of 16 and 8.
 
 .. list-table::
    :header-rows: 1
@@ -676,6 +677,9 @@ The sign-off command runs them for coverage and mutants, and ``make bench-widths
    * - Run
      - Stimulus
      - Covers
+   * - ``+test=overrun``
+     - as in the locked bench, then a reset of lane 1 with its reader held
+     - after the lane reset no overrun flag rises while the reader has not caught up
    * - ``+test=sfd_lock``
      - eight one-byte long-preamble frames at mixed rates on a clean channel
      - exactly one frame packet for each frame sent, so no SFD is matched in bits from before lock

@@ -730,10 +730,8 @@ module drx_tb;
       frame_state[f] = FRAME_ABORTED;
       if (frame_position > length - 1)
         frame_mismatch($sformatf("aborted packet has %0d bytes, more than the frame's %0d", frame_position + 1, length));
-      // complete as well when every PSDU byte left before the trailer
-      if (trailer[3:0] != {3'b001, frame_position == length - 1} || trailer[7:4] != mask)
-        fail($sformatf("frame %0d: aborted trailer 0x%02h after %0d of %0d PSDU bytes, expected 0x%01h%01h", f, trailer,
-                       frame_position - 5, length - 6, mask, {3'b001, frame_position == length - 1}));
+      if (trailer[3:0] != 4'b0010 || trailer[7:4] != mask)
+        fail($sformatf("frame %0d: aborted trailer 0x%02h, expected 0x%01h2", f, trailer, mask));
       $display("frame %0d aborted after %0d bytes, trailer 0x%02h", f, frame_position, trailer);
     end else begin
       if (frame_position != length - 1)
@@ -1546,282 +1544,11 @@ module drx_tb;
     overrun_sequence(0, "", 0);
     overrun_sequence(2, "", 0);
     overrun_sequence(3, "", 0);
-    overrun_after_lane_reset(1);
     link_release();
     if ($realtime > frame_start_ns[0] - 10000.0)
       fail("the overrun sequences ran into frame 0");
     end_after_frame(0);
   endtask
-
-  // frame ends and SFD search
-
-  int frame_packets = 0;
-  longint trailer_cycle = -1;
-
-  always @(negedge core_clk)
-    if (case_ready && core_rst_n === 1'b1 && mac_rx_valid === 1'b1 && mac_rx_first === 1'b1 &&
-        mac_rx_data[7:3] == 5'b01000)
-      frame_packets++;
-
-  always @(trailer_sent)
-    trailer_cycle = cycle;
-
-  // a packet from a false SFD match comes on top of the frame's own packet
-  task automatic run_sfd_lock();
-    status_in_frames = 1;
-    bring_up(RECEIVE_ON);
-    wait_until(run_end_ns - 1000.0);
-    if (frame_packets != frame_count)
-      fail($sformatf("%0d frame packets left the receiver, expected %0d, one for each frame sent", frame_packets,
-                     frame_count));
-  endtask
-
-  // the write that turns receive off has its last byte taken 1 to 6 cycles before the last PSDU byte is due,
-  // one offset a frame in turn, and the last frame is received whole
-  task automatic run_rx_off_last();
-    bit found;
-    int payload;
-    int offset;
-    longint before_last;
-    longint spacing;
-    longint due;
-    longint write_taken;
-    bring_up(RECEIVE_ON);
-    for (int f = 0; f < frame_count - 1; f++) begin
-      payload = frame_length[f] - 6;
-      offset = 1 + f % 6;
-      wait_payload_byte(f, payload - 2, found);
-      if (found) begin
-        before_last = last_payload_cycle;
-        wait_payload_byte(f, payload - 1, found);
-      end
-      if (!found) begin
-        fail($sformatf("frame %0d was not received as far as its last PSDU byte but one", f));
-        continue;
-      end
-
-      // the last byte is due one byte time after the byte before it
-      spacing = last_payload_cycle - before_last;
-      due = last_payload_cycle + spacing;
-      link_acquire();
-      while (cycle < due - offset - 2)
-        next_cycle();
-      cfg_send({1'b1, REGISTER_CONTROL}, write_taken);
-      cfg_send(RECEIVE_OFF[15:8], write_taken);
-      cfg_send(RECEIVE_OFF[7:0], write_taken);
-      if (write_taken >= 0)
-        apply_write(REGISTER_CONTROL, RECEIVE_OFF);
-      if (write_taken != due - offset)
-        fail($sformatf("frame %0d: write's last byte taken in cycle %0d, planned for %0d", f, write_taken,
-                       due - offset));
-      while (frame_state[f] == FRAME_PENDING && $realtime < frame_end_ns[f] + 20000.0)
-        next_cycle();
-      $display("frame %0d: write's last byte in cycle %0d, %0d before the last PSDU byte was due", f, write_taken, offset);
-      $display("frame %0d: %0d of %0d PSDU bytes, trailer 0x%02h%s", f, frame_position - 5, payload,
-               model_last_trailer,
-               (frame_position - 5 == payload) ? $sformatf(", last PSDU byte in cycle %0d", frame_last_payload_cycle[f]) : "");
-      write_register(REGISTER_CONTROL, RECEIVE_ON);
-      link_release();
-      if ($realtime > frame_start_ns[f + 1] - 10000.0)
-        fail($sformatf("receive could not be turned on again before frame %0d", f + 1));
-    end
-  endtask
-
-  // FRAME_RESULT read once a frame, from 6 cycles before to 4 after the trailer in turn, counted from the trailer
-  // as the receiver sends it before a status packet can hold it back.
-  // Branch 0 is left out of every other frame, so that consecutive trailers differ.
-  task automatic run_result_order();
-    bit found;
-    int payload;
-    int offset;
-    longint spacing;
-    longint last_byte;
-    longint taken;
-    logic [15:0] old_result;
-    logic [15:0] new_result;
-    logic [15:0] value;
-    bit covered [-6:4];
-    foreach (covered[d])
-      covered[d] = 0;
-    spacing = -1;
-    bring_up(RECEIVE_ON);
-    for (int f = 0; f < frame_count; f++) begin
-      payload = frame_length[f] - 6;
-      if (f > 0) begin
-        wait_until(frame_end_ns[f - 1] + 4000.0);
-        link_acquire();
-        write_register(REGISTER_CONTROL, f[0] ? 16'h00E1 : RECEIVE_ON);
-        link_release();
-        if ($realtime > frame_start_ns[f] - 10000.0)
-          fail($sformatf("branch_enable could not be written before frame %0d", f));
-      end
-      frame_drop[f] = f[0] ? 4'b0001 : 4'b0000;
-
-      wait_payload_byte(f, payload - 1, found);
-      if (found) begin
-        link_acquire();
-        wait_payload_byte(f, payload, found);
-      end
-      if (!found) begin
-        fail($sformatf("frame %0d was not received as far as its last PSDU byte", f));
-        link_release();
-        continue;
-      end
-
-      // the first read comes late enough to find the trailer's spacing, the others take the first offset not yet read
-      // and then the cycle before the trailer
-      offset = (spacing < 0) ? 4 : -1;
-      for (int d = 4; d >= -6; d--)
-        if (!covered[d] && spacing >= 0)
-          offset = d;
-      last_byte = frame_last_payload_cycle[f];
-      old_result = {model_frames_finished, model_last_trailer};
-      while (cycle < last_byte + ((spacing < 0) ? TRAILER_SPACING_CYCLES : spacing) + offset)
-        next_cycle();
-      cfg_read_expect(REGISTER_FRAME_RESULT, 16'h0000, 16'h0000, READ_VALUE, 0, 0, 0, taken);
-      wait_answers();
-      value = {status_bytes[2], status_bytes[3]};
-      while (frame_state[f] == FRAME_PENDING && $realtime < frame_end_ns[f] + 20000.0)
-        next_cycle();
-      link_release();
-      if (frame_state[f] == FRAME_PENDING) begin
-        fail($sformatf("frame %0d ended with no trailer", f));
-        continue;
-      end
-      new_result = {model_frames_finished, model_last_trailer};
-
-      // a read at or after the trailer cannot hold it back, so it shows the spacing
-      if (taken >= trailer_cycle && trailer_cycle - last_byte != spacing) begin
-        if (spacing >= 0)
-          $display("trailer %0d cycles after the last PSDU byte, not %0d, so the offsets are counted again",
-                   trailer_cycle - last_byte, spacing);
-        spacing = trailer_cycle - last_byte;
-        foreach (covered[d])
-          covered[d] = 0;
-      end
-      offset = int'(taken - last_byte - spacing);
-      if (spacing >= 0 && offset >= -6 && offset <= 4)
-        covered[offset] = 1;
-      $display("frame %0d: FRAME_RESULT read %0d cycles from the trailer (cycle %0d, trailer in %0d), reads 0x%04h",
-               f, offset, taken, trailer_cycle, value);
-      if (old_result[7:0] == new_result[7:0])
-        fail($sformatf("frame %0d: trailer 0x%02h equals the one before it, so the read cannot show the order", f,
-                       new_result[7:0]));
-      if (value != old_result && value != new_result)
-        fail($sformatf("frame %0d: FRAME_RESULT read %0d cycles from the trailer is 0x%04h, expected 0x%04h or 0x%04h",
-                       f, offset, value, old_result, new_result));
-    end
-    foreach (covered[d])
-      if (!covered[d])
-        fail($sformatf("FRAME_RESULT was never read %0d cycles from a trailer", d));
-  endtask
-
-  // frequency through long CCK frames
-
-  // FREQ of every branch is read every 20 us through the payload, because its value at the end of a frame
-  // shows only where a wandering frequency happens to stand
-  initial begin : frequency_watch
-    longint taken;
-    int f;
-    wait (case_ready);
-    if (test_name == "cck_clean")
-      forever begin
-        @(payload_running);
-        f = frame_index;
-        while (f >= 0 && frame_open && frame_index == f) begin
-          wait_until($realtime + 20000.0);
-          link_acquire();
-          if (frame_open && frame_index == f && frame_position < frame_length[f] - 30) begin
-            read_frame = f;
-            for (int k = 0; k < LANES; k++)
-              cfg_read_expect(7'h0C + 7'(k), 16'h0000, 16'h0000, READ_FREQ, 1, 0, 0, taken);
-            read_frame = -1;
-          end
-          link_release();
-        end
-      end
-  end
-
-  // search cleared in flight, and detection at a threshold of zero
-
-  task automatic bring_up_threshold(input logic [15:0] threshold);
-    bring_up(CONTROL_RESET);
-    link_acquire();
-    write_register(REGISTER_SEARCH_THRESHOLD, threshold);
-    write_register(REGISTER_CONTROL, RECEIVE_ON);
-    wait_answers();
-    link_release();
-  endtask
-
-  // branch 0 is taken out in the payload of the first frame of each pair and let go 0.9 us later, so it
-  // searches alone on the rest of that frame until the restart at the frame's end clears its search.
-  // lanes 0 and 1 run 50 ppm apart, so each later pair's restart falls about a quarter chip further into
-  // branch 0's correlation, and the lane reset is also released one lane cycle later in each pair
-  task automatic run_stale_search();
-    bit found;
-    int pairs;
-    logic [15:0] threshold;
-    threshold = 16'h0020;
-    void'($value$plusargs("threshold=%h", threshold));
-    $display("SEARCH_THRESHOLD 0x%04h", threshold);
-    bring_up_threshold(threshold);
-    pairs = 0;
-    for (int f = 0; f + 1 < frame_count; f += 2) begin
-      wait_payload_byte(f, 40, found);
-      if (!found) begin
-        fail($sformatf("frame %0d was not received as far as payload byte 40, where branch 0 is to be taken out", f));
-        continue;
-      end
-      frame_drop[f] = 4'b0001;
-      link_acquire();
-      $display("branch 0 out in frame %0d, payload byte %0d, by %s", f, frame_position - 5, test_name);
-      case (test_name)
-        "stale_lane_reset": begin
-          lane_reset_assert(0);
-          wait_until($realtime + 900.0);
-          repeat (pairs)
-            @(posedge ant_clk[0]);
-          lane_reset_release(0);
-        end
-        "stale_branch_enable": begin
-          write_register(REGISTER_CONTROL, RECEIVE_ON & ~16'h0010);
-          wait_until($realtime + 900.0);
-          write_register(REGISTER_CONTROL, RECEIVE_ON);
-        end
-        "stale_reader_hold": begin
-          write_register(REGISTER_CONTROL, RECEIVE_ON | 16'h0100);
-          wait_until($realtime + 900.0);
-          write_register(REGISTER_CONTROL, RECEIVE_ON);
-        end
-        default: ;
-      endcase
-      link_release();
-      pairs++;
-    end
-    end_after_frame(frame_count - 1);
-  endtask
-
-  // overrun check after a lane reset
-
-  // a lane reset with the branch's reader held leaves the read pointer where it stood, so the ring may never
-  // report the lane caught up and the lane may never raise its overrun flag, however far its writes run
-  task automatic overrun_after_lane_reset(input int k);
-    longint taken;
-    $display("lane %0d reset with reader_hold on branch %0d", k, k);
-    model_overrun_known = 0;
-    write_register(REGISTER_CONTROL, RECEIVE_ON | (16'h0100 << k));
-    lane_reset_assert(k);
-    wait_until($realtime + 1000.0);
-    lane_reset_release(k);
-    wait_until($realtime + 55000.0);
-    cfg_read_expect(REGISTER_STATUS, 16'h0001, 16'h03C3, READ_VALUE, 0, 0, 0, taken);
-    write_register(REGISTER_CONTROL, RECEIVE_ON);
-    wait_until($realtime + 10000.0);
-    cfg_read_expect(REGISTER_STATUS, 16'h0001, 16'h03C3, READ_VALUE, 0, 0, 0, taken);
-    wait_answers();
-    model_overrun_known = 1;
-  endtask
-
 
   // end of run
 
@@ -1941,8 +1668,6 @@ module drx_tb;
     case (test_name)
       "core_reset", "lane_reset", "rx_off": case_name = "traffic";
       "overrun": case_name = "ppm";
-      "rx_off_last", "result_order": case_name = "frame_ends";
-      "stale_lane_reset", "stale_branch_enable", "stale_reader_hold": case_name = "stale_search";
       default: case_name = test_name;
     endcase
     case_path = {"tests/cases/", case_name};
@@ -1984,18 +1709,6 @@ module drx_tb;
       "lane_reset": run_lane_reset();
       "rx_off": run_rx_off();
       "overrun": run_overrun();
-      "sfd_lock": run_sfd_lock();
-      "rx_off_last": run_rx_off_last();
-      "result_order": run_result_order();
-      "cck_clean": begin
-        status_in_frames = 1;
-        bring_up(RECEIVE_ON);
-      end
-      "stale_lane_reset", "stale_branch_enable", "stale_reader_hold": run_stale_search();
-      "threshold_zero": begin
-        status_in_frames = 1;
-        bring_up_threshold(16'h0000);
-      end
       default: begin
         fail($sformatf("unknown test %s", test_name));
         bring_up(RECEIVE_ON);
