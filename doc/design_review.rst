@@ -8,6 +8,7 @@ E1 to E5 come from a review of the combiner's entry register (commit 3a5f7f3), m
 E6 to E10 come from a review of the CCK correlator's term register (commit a9bb468), made from the requirements and the change alone, with bench runs before and after it, a cycle monitor on five bench runs (1,368 CCK symbols), and a four-state simulation of the old and new correlators side by side under random resets and restarts, which is not kept in the repository.
 F1 to F10 come from a review of the floorplan of release 1.1, made from the requirements and the specification's floorplan section alone, with the kit's macro and cell data and one scratch floorplan of the planned outline outside the repository, and with no timing, routing or IR run.
 G1 to G10 come from a review of the core tree's channel branches of release 1.1, made from the requirements and the specification's sections on clocks, crossings, floorplan, outline and power grid alone, with Elmore estimates from the kit's Liberty tables and the platform's wire RC, and with no place-and-route run.
+H1 to H3 come from a review of the seven receiver mends (commit ea05a96), made from the requirements, the specification's sections on pointer crossings, chip timing and acquisition, the interface document and the RTL change alone, with trial benches of the PLCP and of one lane and its clock gate, bench runs at ``CORRELATORS`` of 8, 12 and 16, and the read-pointer proof with its hold shortened, none of which is kept in the repository.
 A finding is serious when a frame, a register access or a sign-off check would fail, and minor when only a figure or a table of the plan was wrong.
 
 Bench runs are named by their plusarg, and flow runs by the report that shows the result.
@@ -317,3 +318,22 @@ Bench runs are named by their plusarg, and flow runs by the report that shows th
      - The floorplan hook already blocks each strip whole, so no cell is placed there, and the specification now says so.
        Run A's late net ran across lane 3's upper macro between channels 2 and 3, not into a strip.
      - the floorplan check and ``scripts/clock_regions.tcl``, which fails on any core sink outside the planned regions, release 1.1 run E
+   * - H1
+     - A 1 Mb/s frame with two PSDU bytes whose receive-off write reaches the PLCP one cycle after the last PSDU bit ended with trailer 0x13, but two to twelve cycles after it with 0x11, while the packet was still open and its last byte left in the same cycle in every case.
+       The interface requires the aborted bit whenever receive is turned off during a frame packet.
+     - serious
+     - Receive turned off while the trailer waits now sets the aborted bit too (0a6124f), so the trailer is aborted whenever the write comes before it, and complete exactly when all P bytes left.
+       The interface's section Receive enable states both bits.
+     - ``+test=rx_off_last`` of the receiver bench, which fails on ea05a96 at offsets 1 to 3
+   * - H2
+     - The ring's clock is gated, so the read pointer's clear comes eight gated clocks after the release, and a lane whose gate closed before it sampled caught-up low keeps a high level in its synchronizer until receive is turned on again.
+       The stated reason, that every lane has seen the level low by the clear, is then untrue, although no false flag follows, because the lane's enable rise restarts its three-cycle wait.
+     - minor
+     - The comment in the ring and the specification's section Pointer crossings give both cases (d8c944e).
+     - ``make formal`` (read_pointer_clear) and ``+test=core_reset``
+   * - H3
+     - With ``branch_enable`` cleared and set again within two cycles, the reader keeps its chip history, so the first correlation after the clear reads chips written up to 2.4 us before it.
+       The specification said that no position gains energy from chips before a clear.
+     - minor
+     - The specification now says that a clear drops every correlation in flight, which is what the RTL does.
+     - ``+test=stale_branch_enable`` and ``+test=stale_reader_hold`` of the receiver bench

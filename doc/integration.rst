@@ -7,9 +7,7 @@ Signals are routed on Metal2 to Metal5 and the signal pins are on Metal4.
 The supply pins are on TopMetal1, and TopMetal2 is left to the chip.
 The eight ``RM_IHPSG13_2P_256x32_c2_bm_bist`` macros stand in two columns along the west and east edges.
 
-Figures marked (release 1.1) come from the routed database of release 1.1 run A, a ``make signoff`` from a clean clone of commit edea080 that restarted at the routed ECO on 3fbe48f and signed off f19aa6b, with a die of 2692.32 x 1795.50 um (run record Release 1.1, area recovery).
-The committed views are those of release 1.1 run E (run record Release 1.1, channel clock entries and the release run), whose LEF equals run A's, so run A's pin and strap figures hold for them, while their timing arcs follow run E's clock tree.
-Figures marked (final run) come from the final run of release 1.0, a ``make signoff`` from a clean clone of commit f23e347, with a die of 2738.40 x 1825.74 um, and were not measured again.
+Figures marked (run F) come from release 1.1 run F, a ``make signoff`` from a clean clone of commit 0a6124f with a die of 2698.56 x 1799.28 um (run record Release 1.1, receiver mends and run F), and the committed views are that run's.
 Figures marked (73a2f20) were measured on the routed database of commit 73a2f20, whose die was 2735.04 x 1821.96 um, and were not measured again.
 
 Pins
@@ -18,7 +16,7 @@ Pins
 Every signal pin is a Metal4 rectangle of 0.3 x 1.0 um on the die edge, 4.8 um from its neighbours.
 The radios' pins face the south edge and the MAC's the north edge.
 The east and west edges carry no pins, because the macro columns are flush with them.
-The table gives the pin centres from the die's west edge (release 1.1, from the committed LEF), and the LEF gives every pin.
+The table gives the pin centres from the die's west edge (run F, from the committed LEF), and the LEF gives every pin.
 
 .. list-table::
    :header-rows: 1
@@ -27,28 +25,28 @@ The table gives the pin centres from the die's west edge (release 1.1, from the 
      - x (um)
      - Ports, west to east
    * - south
-     - 844.80 to 897.60
+     - 845.76 to 898.56
      - ``ant0_rst_n``, ``ant0_scan_in``, ``ant0_data[0:3]``, ``ant0_clk``, ``ant0_data[4:7]``, ``ant0_scan_out``
    * - south
-     - 1161.60 to 1214.40
+     - 1164.00 to 1216.80
      - the same for lane 1
    * - south
-     - 1477.92 to 1530.72
+     - 1481.76 to 1534.56
      - the same for lane 2
    * - south
-     - 1794.72 to 1847.52
+     - 1800.00 to 1852.80
      - the same for lane 3
    * - north
-     - 1096.32 to 1144.32
+     - 1099.20 to 1147.20
      - ``mac_rx_data[0:7]``, ``mac_rx_valid``, ``mac_rx_first``, ``mac_rx_last``
    * - north
-     - 1341.60 to 1346.40
+     - 1344.48 to 1349.28
      - ``core_rst_n``, ``core_clk``
    * - north
-     - 1546.08 to 1589.28
+     - 1549.44 to 1592.64
      - ``mac_cfg_data[0:7]``, ``mac_cfg_valid``, ``mac_cfg_ready``
    * - north
-     - 2575.68 to 2657.28
+     - 2581.92 to 2663.52
      - ``scan_en``, ``test_mode``, ``core_scan_in[0:7]``, ``core_scan_out[0:7]``
 
 The lane groups keep the antenna order of the pad ring, so the chip's lane routes need not cross.
@@ -59,18 +57,18 @@ Supplies
 
 The block has one supply, VDD, and one ground, VSS.
 Its supply pins are the vertical TopMetal1 straps of its grid, 2.2 um wide and running the height of the core.
-There are 36 pairs at a pitch of 75.6 um, with VSS at x = 22.58 um and VDD 6.2 um east of it in the first pair, so the last VDD strap ends 5.26 um inside the core (release 1.1).
+There are 36 pairs at a pitch of 75.6 um, with VSS at x = 22.58 um and VDD 6.2 um east of it in the first pair, so the last VDD strap ends 21.58 um from the die's east edge (run F).
 Inside the block, horizontal Metal5 straps cross every macro and connect to the macros' Metal4 supply pins, and Metal1 rails feed the standard cells.
 The macros' VDD! and VDDARRAY! are both on VDD.
 
 The chip's TopMetal2 grid connects to the TopMetal1 straps wherever the two cross.
 The specification assumes chip straps at a pitch of 150 um, and limits the static IR drop to 3 % of the supply on each rail, from the chip's supply pads to the cells.
 The sign-off IR check of the block feeds each net only at the 432 points where such chip straps would cross its TopMetal1 straps, so its figure is the drop inside the block alone.
-The block takes 0.23 % on VDD (2.78 mV) and 0.18 % on VSS (2.21 mV) of the 3 % (release 1.1).
+The block takes 0.12 % on VDD (1.40 mV) and 0.20 % on VSS (2.35 mV) of the 3 % (run F).
 The chip's grid, its vias to the TopMetal1 straps and the pads take the rest.
 
-At full load the block takes 174.0 mW at the typical corner, 167.4 mW in the standard cells and 6.6 mW in the macros, or about 145 mA from 1.20 V (release 1.1, own power script, activity of the testbench's ``+test=workload`` run on the routed netlist; signoff's power group reads 174.2 mW).
-With receive off and every clock running, the standard cells take 3.2 mW, 1.9 % of their full-load power (release 1.1).
+At full load the block takes 175.1 mW at the typical corner, 168.5 mW in the standard cells and 6.6 mW in the macros, or about 146 mA from 1.20 V (run F, own power script, activity of the testbench's ``+test=workload`` run on the routed netlist; signoff's power group reads 175.4 mW).
+With receive off and every clock running, the standard cells take 3.2 mW, 1.9 % of their full-load power (run F).
 
 Clocks
 ------
@@ -94,7 +92,7 @@ Clocks
 The block's timing allows a setup uncertainty of 0.22 ns on ``core_clk`` and 0.6 ns on the lane clocks, and a hold uncertainty of 0.05 ns.
 Jitter of the clocks at the pins must fit within these.
 Each clock enters a root clock gate placed within 50 um of its pin, and the block's own trees distribute it.
-At the slow corner the core tree's insertion delay is 1.60 to 2.17 ns and each lane tree's 0.92 to 1.26 ns, derates included (final run, from its slow timing model).
+At the slow corner the core tree's insertion delay is 1.51 to 2.03 ns and the lane trees' 0.87 to 1.38 ns, and at the fast corner 0.69 to 0.91 ns and 0.39 to 0.62 ns, derates included (run F, the minimum and maximum clock tree paths of its timing models).
 
 The radios keep their clocks running while the chip transmits, and the block then holds its receive chain off at its own root gates.
 
@@ -141,7 +139,7 @@ Modes and scan
 In test mode every root gate is open, every reset synchronizer passes its port straight through and both ports of every macro are disabled.
 The resets are held high during shift, so shifting never resets a domain.
 Every flop is a scan flop, and each chain stays in one clock domain.
-The chains below were traced through the placed netlist and shifted through in the routed one (release 1.1), 12 chains of 12,664 flops in all.
+The chains below were traced through the placed netlist and shifted through in the routed one (run F), 12 chains of 12,714 flops in all.
 
 .. list-table::
    :header-rows: 1
@@ -151,7 +149,7 @@ The chains below were traced through the placed netlist and shifted through in t
      - Flops
    * - ``core_scan_in[i]`` to ``core_scan_out[i]``, i = 0 to 7
      - ``core_clk``
-     - 1,527 to 1,532 (1,530 on chains 0, 2 and 4, 1,529 on chains 1, 3 and 5, 1,532 on chain 6, 1,527 on chain 7)
+     - 1,532 to 1,539 (1,536 on chains 0, 1, 2, 5 and 6, 1,539 on chain 3, 1,532 on chain 4, 1,535 on chain 7)
    * - ``antN_scan_in`` to ``antN_scan_out``, N = 0 to 3
      - ``antN_clk``
      - 107 each
@@ -254,9 +252,7 @@ Both modes' constraints carry the exceptions below, and the cell and net delays 
      - only the chains are timed in shift, with the resets held inactive
 
 The eight Gray pointer buses are also checked apart, each at most 5.0 ns with its nine bits within 1.5 ns of each other.
-The worst bus is the write pointer of lane 3, with 1.098 ns and a spread of 0.787 ns at the slow corner and 0.455 ns and 0.323 ns at the fast corner (73a2f20).
-These figures are estimates, because both corners read the flow's one nominal extraction.
-With each corner's own extraction (``make parasitics``) the worst bus read 1.161 ns with a spread of 0.847 ns at the slow corner (73a2f20), and 0.754 ns with a spread of 0.447 ns over all eight buses at slow and fast in the final run.
+With each corner's own extraction (``make parasitics``) the worst bus is the write pointer of lane 2, with 0.985 ns and a spread of 0.657 ns at the slow corner and 0.345 ns and 0.210 ns at the fast corner (run F, run record Exit reports).
 
 Timing model
 ------------

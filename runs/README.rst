@@ -216,3 +216,12 @@ Up to the placement they use placement parasitics and ideal clocks, from the clo
      - 0
      - 0
      - 52.56% utilization
+   * - `release 1.1 run F <receiver_mends.rst>`_, the receiver mends laid out anew
+     - 0a6124f, signed off on e772b2b
+     - clean-clone ``make signoff``: GDS, ``signoff run --record`` (OPEN, mutants and size; every own script passes but region density)
+     - +0.0963
+     - 0
+     - +0.0529
+     - 0
+     - 0
+     - 52.45% utilization

@@ -1,0 +1,141 @@
+Release 1.1, receiver mends and run F
+=====================================
+
+Seven receiver defects were found in the RTL of d9e55f8, each with an input that shows it.
+Four of them lose or corrupt frames.
+They were mended together, each with a test that fails on d9e55f8, and the mended RTL was laid out anew as run F.
+
+Defects and mends
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Defect
+     - Cause in d9e55f8
+     - Mend
+   * - about one lock in 128 gave an extra packet ``40 FF FF FF FF FC`` after lock
+     - the PLCP compared the SFD from the first bit after lock, with a zero-filled SFD register and a descrambler still holding bits from before lock
+     - the SFD is compared only from the 23rd bit after lock (7 to fill the descrambler, 16 of SFD)
+   * - receive turned off just before the last PSDU byte gave all bytes and trailer 0xF2
+     - the abort branch of the PSDU state had priority over the branch that sets complete
+     - an abort with the last byte pending sets complete, and an abort while the trailer waits sets aborted (0a6124f, after design review H1)
+   * - a FRAME_RESULT read one cycle before the count moved gave the new trailer with the old count
+     - the trailer was written one cycle before the count
+     - the configuration registers the trailer on the count's edge
+   * - with ``CORRELATORS`` at 16, wrong CCK bytes and every FREQ 25 to 33 steps low
+     - the trim chose c0 from the age of the last chip, and a chip arriving in the decision cycle shifted the history at that edge
+     - the trim takes c0 from the symbol-end marker, counting a chip that arrives in the decision cycle
+   * - a branch cleared with a Barker correlation in flight detected on a stale bin, and the next frame was lost or decoded wrongly
+     - the search clear masked the product stages but not the energy sequencer
+     - the clear stops the sequencer and drops every correlation that began before it
+   * - at SEARCH_THRESHOLD 0 a frame was acquired from a partial first symbol and aligned to the earliest antenna
+     - detection counted symbols whether or not the bins held energy
+     - detection needs three symbols running in which the peak gained energy, and a peak of at least 3
+   * - a core reset could show a lane the cleared read pointer before the cleared caught-up level
+     - the Gray register, its follower and the caught-up level were cleared together asynchronously
+     - the Gray register keeps its value through the reset and is cleared on the ring's eighth clock after release, proved by ``make formal`` (read_pointer_clear)
+
+Tests
+-----
+
+The locked testbench stays as it was frozen.
+The runs for the defects are in the project's receiver bench (``drx_receiver_tb``), which the sign-off command runs as its extra bench, and ``make bench-widths`` runs both benches at ``CORRELATORS`` of 16 and 8.
+On d9e55f8 eight of the nine defect runs fail at 8 and all nine at 16 (``cck_clean`` passes at 8, as the defect needs 16); on e772b2b all 22 runs of both benches pass at both widths.
+With only the PLCP taken back to d9e55f8, ``sfd_lock`` still fails (seed 1025, frames 3 and 4), so it shows that defect alone.
+
+The mutant draw moved with the RTL.
+The clean-clone CI rehearsal of d1348fd caught 22 of 30 (3 more proved equivalent) and 15 of 20 in control logic.
+The receiver bench's overrun run catches the new draw's mutant of the ring's caught-up condition, by a lane reset with the reader held.
+Three new survivors change nothing at the ports, by reading of the RTL alone (a branch's last trim sign inverted every cycle and read only after an even number of cycles, the alignment timer's lag chosen on every wait cycle instead of the last, and a matched-filter flag forced to 0 only where it is already 0).
+A test for the matched filter's gained-symbol count was tried with a burst of two Barker symbols, and detected on the unmutated RTL too, because a burst that straddles the symbol windows gains energy in three of them, which the rule allows; it was not kept, and that mutant stays a survivor, as do the reader's late-sample overwrite and a CCK correlator's low term bit, whose near-tie case no longer lines up with the new draw.
+
+Run F
+-----
+
+Run F is ``make signoff`` from a clean clone of 0a6124f, with build/ empty.
+Two earlier starts were stopped at the tree stage because the RTL changed under them (a comment of the ring, d8c944e, and the abort while the trailer waits, 0a6124f).
+After the views were built, the clone was moved to 171b987, which adds only those views, and then to e772b2b, which restores the locked testbench and adds the receiver bench, before the sign-off run; none of the later commits changes a stage's inputs, so every stage was kept.
+
+Synthesis gave 74,147 logic cells (sign-off's size check, against 77,402 at the first synthesis), and the outline script sized the die at 2698.56 x 1799.28 um, against 2692.32 x 1795.50 um for runs A to E.
+The tree stage placed the channel entries as in run D, with every feed on a first- or second-level net:
+
+.. code-block:: text
+
+    FLW-0944 core sinks outside the channels: 12030, latency 1.947 ns (u_config.proportional_shift[2]) to 2.356 ns (g_branch[1].u_barker_mf.running_i[44]), placement estimate
+    FLW-0946 middle of the other core sinks: 2.152 ns
+
+Global route had no overflow (Metal2 46.3 %, Metal3 43.4 %) and read setup at -0.279 ns, as expected before extraction.
+The routed ECO then logged:
+
+.. code-block:: text
+
+    FLW-0980 before: setup -0.058 ns, hold 0.020 ns, 1 setup endpoints, 0 slew and capacitance pins
+    FLW-0983 274 buffers in 16 delay lines removed
+    FLW-0982 17 new buffers with loads over 300 um away take sg13g2_buf_4
+    FLW-0980 after: setup 0.096 ns, hold 0.053 ns, 0 setup endpoints, 0 slew and capacitance pins
+
+Sign-off
+--------
+
+The sign-off run on e772b2b ended:
+
+.. code-block:: text
+
+    OPEN  size         1 of 2 items passed, 51 s
+            fail cells: 74147 cells (at most 49500), buffers and ties aside; 33000 planned
+    PASS  slack        36 of 36 items passed, 300 s
+    PASS  clocks       34 of 34 items passed, 500 s
+    OPEN  mutants      1 of 2 items passed, 2126 s
+    PASS  drc          3 of 3 items passed, 3482 s
+    SIGNOFF OPEN drx (not signed off): 28 passed; open: mutants, size; not applicable: frozen, levels, faults, record
+
+Setup is +0.0963 ns in ``func`` at the slow corner, on a path inside matched filter 0 (``energy_phase[1]`` to ``best_energy[6]``), and hold +0.0529 ns at the fast corner.
+``shift`` has +3.168 ns of setup and +0.0614 ns of hold.
+DRC, LVS, routing, antennas and the rebuilt views pass, and IR drop is 0.12 % on VDD and 0.20 % on VSS.
+The own scripts in the same command read:
+
+.. code-block:: text
+
+    GRAY PASS: 8 of 8 buses pass at the slow and fast corners; worst delay 0.985 ns (limit 5.0), worst spread 0.657 ns (limit 1.5)
+    CLOCK PASS: 10 of 10 clock and corner results pass; core insertion 1.992 ns (limit 2.7), skew 0.373 ns (limit 0.6), lanes insertion 1.361 ns (limit 2.7), skew 0.271 ns (limit 0.5)
+    SCAN PASS: 12 of 12 chains shift 64 bits through, 12714 flops, longest chain 1539
+    POWER PASS: idle 3.177 mW is 1.9 % of full load 168.495 mW in the standard cells (limit 15.0 %)
+    UTILIZATION PASS: cells and macros 52.45 % of the core (window 52.0 to 53.0 %)
+    MACRO HOLD PASS: 16 of 16 macro and corner results pass; worst hold slack 0.053 ns at u_ring0.u_ram01.u_macro/A_DIN[5], fast corner (limit 0.000), 416 inputs timed
+    REGION FAIL: gap; largest density deviation +1.1 points in band_above_east (margin 3.0), least share of planned units inside 68.7 % in gap (at least 80 %)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0 (f23e347)
+     - Run E
+     - Run F
+   * - setup, ``func`` slow (ns)
+     - +0.1151
+     - +0.0558
+     - +0.0963
+   * - hold, fast (ns)
+     - +0.0433
+     - +0.0514
+     - +0.0529
+   * - core skew and insertion (ns, own script)
+     - 0.570, 2.259
+     - 0.386, 2.016
+     - 0.373, 1.992
+   * - utilization (own script)
+     - 50.75 %
+     - 52.56 %
+     - 52.45 %
+   * - logic cells (size check)
+     - 77,402 at the first synthesis
+     - not recorded
+     - 74,147
+   * - mutants, all and control
+     - 24 of 30, 16 of 20
+     - open, figures in that run's report only
+     - 22 of 30, 15 of 20
+
+The own script for the worst paths of each mode and corner (``make path-causes``) had not finished when this record was written, so the paths are compared only at the worst one.
+The mutant figures of run F are those of the new draw; the clean-clone CI rehearsal of e772b2b gave the same 22 of 30.
