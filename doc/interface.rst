@@ -170,7 +170,7 @@ P follows from LENGTH and the rate as in IEEE 802.11 clause 16 and 18: LENGTH / 
    * - 0
      - complete: all P bytes were delivered; clear in a header-only packet
    * - 1
-     - aborted: receive was turned off, or the last combined branch left, before the last byte
+     - aborted: receive was turned off, or the last combined branch left, before the trailer
    * - 2
      - header CRC error
    * - 3
@@ -315,7 +315,7 @@ The core root gate then closes, and each lane closes its own gate once it sees t
 Registers and status packets are served while receive is off.
 Setting ``rx_enable`` again clears the overrun flags and starts a new search on every enabled lane.
 Receive is to be turned on only after the chip's own transmission has left the antennas.
-A signal present when the search starts can be acquired, and then holds the branches until the SFD time-out.
+A signal present when the search starts can be acquired, and then holds the branches until the SFD time-out, or until an SFD pattern in its data starts a header, which gives a packet as any SFD does (a header-only packet when the header fails its check).
 
 Resets
 ------

@@ -182,7 +182,7 @@ A branch detects a preamble when its strongest position's energy is at least 3 a
 At any SEARCH_THRESHOLD, a detection therefore rests on energy that came in three symbols running, and a partial first symbol or a noise spike between empty symbols never detects.
 A search clear also drops every correlation that began before it, so no position gains energy from a correlation in flight at the clear.
 After a restart or a lane reset the search looks only at chips written since.
-The rest of a frame still on the air after an abort or a header failure can therefore be acquired, and holds the branches until the SFD time-out.
+The rest of a frame still on the air after an abort or a header failure can therefore be acquired, and holds the branches until the SFD time-out, or until an SFD pattern in its data starts a header, which gives a packet as any SFD does (a header-only packet when the header fails its check).
 
 After detection the branch measures over the next 12 symbols, with C(n) the complex correlation of symbol n at its on-time position:
 
