@@ -137,5 +137,23 @@ The own scripts in the same command read:
      - open, figures in that run's report only
      - 22 of 30, 15 of 20
 
-The own script for the worst paths of each mode and corner (``make path-causes``) had not finished when this record was written, so the paths are compared only at the worst one.
+Worst paths
+-----------
+
+``make path-causes`` on run F's routed database and extraction was completed after the records above were written (the database unchanged; make ran the extraction again, and the worst slack equals sign-off's +0.0963 ns).
+At the slow corner in ``func``, 51 setup endpoints lie within 0.3 ns of zero, against 48 in run A.
+Of these, 36 are in the matched filters (the squared sums and the best energy, 12, 12, 10 and 5 in branches 0 to 3 with the remaining three in rotators and a reader), 10 in the phase loop's filter and one each in the Barker despreader and correlator 0.
+The worst 20 all start at one register, matched filter 0's ``energy_phase[1]``, and run through 25 levels (6.45 ns of cells, 0.035 ns of wire, 0.55 mm of path) into ``best_energy`` and ``best_phase``.
+
+.. code-block:: text
+
+     slack_ns cell_ns wire_ns levels   fo path_um span_um  startpoint -> endpoint
+       0.0963  6.452  0.035     25    8     549     122  g_branch[0].u_barker_mf.energy_phase[1] -> g_branch[0].u_barker_mf.best_energy[6]
+       0.1813  6.461  0.034     25    8     554      55  g_branch[0].u_barker_mf.energy_phase[1] -> g_branch[0].u_barker_mf.best_phase[1]
+
+No setup endpoint at the fast corner, and none in ``shift``, is within 0.3 ns.
+The closest in ``shift`` are the receive enable into the four lanes' synchronizers (+3.168 ns at slow, 1.9 mm of wire).
+For hold at the fast corner, 21,264 endpoints in ``func`` and 20,994 in ``shift`` lie within 0.3 ns, against 21,103 in ``func`` in run A, because the ECO's hold margin of 0.05 ns sets the floor for most of them.
+The worst are the lane write data into ring 0's macros (+0.0529 ns) in ``func`` and scan paths into the MAC output queue (+0.0614 ns) in ``shift``.
+The lists of release 1.0, run A and run E were written on machines that no longer hold them, so the comparison rests on the figures in their run records.
 The mutant figures of run F are those of the new draw; the clean-clone CI rehearsal of e772b2b gave the same 22 of 30.
