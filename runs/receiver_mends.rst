@@ -137,6 +137,8 @@ The own scripts in the same command read:
      - open, figures in that run's report only
      - 22 of 30, 15 of 20
 
+The mutant figures of run F are those of the new draw; the clean-clone CI rehearsal of e772b2b gave the same 22 of 30.
+
 Worst paths
 -----------
 
@@ -156,4 +158,13 @@ The closest in ``shift`` are the receive enable into the four lanes' synchronize
 For hold at the fast corner, 21,264 endpoints in ``func`` and 20,994 in ``shift`` lie within 0.3 ns, against 21,103 in ``func`` in run A, because the ECO's hold margin of 0.05 ns sets the floor for most of them.
 The worst are the lane write data into ring 0's macros (+0.0529 ns) in ``func`` and scan paths into the MAC output queue (+0.0614 ns) in ``shift``.
 The lists of release 1.0, run A and run E were written on machines that no longer hold them, so the comparison rests on the figures in their run records.
-The mutant figures of run F are those of the new draw; the clean-clone CI rehearsal of e772b2b gave the same 22 of 30.
+
+Antenna ratios by a stricter reading
+------------------------------------
+
+The kit's antenna deck counts a diode on a net even where only a higher metal joins it to a gate, and signoff's antenna group passes run F.
+A copy of the kit's deck that counts a diode only from the metal level at which it joins the gate was written at run time (``signoff help closing``, section ihp-sg13g2) and run on run F's GDS (22 minutes, 4.9 GB, nothing of it committed).
+It reports one net, with two gate shapes inside ring 0's upper macro (``u_ring0.u_ram23``, at x 337.5 um, y 282 to 285 um, about 52 um above the macro's pin edge), at a cumulative ratio of 225 against the rule's 200, 216 of it from Metal2.
+The same deck on the bare macro reports nothing, so the routing at the top adds the metal.
+The nearest pins are ``B_ADDR[3]``, whose net has a diode beside each of its two macro pins joined on Metal1, and ``B_BIST_ADDR[2]`` and ``[3]``, whose net is a tie cell about 310 um away that joins them only through Metal5, for which the flow adds no diode.
+The net was not traced further, and no fix was run; a diode on tied macro inputs, or ties beside their pins, is the change to judge in the next full run.
