@@ -698,6 +698,13 @@ The sign-off command runs it for coverage and mutants, and ``make bench-widths``
    * - ``+test=threshold_zero``
      - SEARCH_THRESHOLD written 0, then 11 Mb/s long-preamble frames with antennas 26.0, 27.5, 12.6 and 0.9 chips late
      - alignment to the latest antenna, every branch combined, and the receive latency
+   * - ``+test=trim_dbpsk +append=search_gaps``
+     - LOOP_GAIN written with a trim shift of 8, then a 1 Mb/s frame of 100 bytes on antennas 1 and 2 alone, equally strong, which step their carriers by +3.5 and -3.5 kHz after the header.
+       The payload holds one phase through its first half and the opposite phase through its second, and antenna 2 is at 5 dB over the payload.
+       Then a 2 Mb/s frame on antennas 0, 2 and 3, with antenna 1 about 42 chips ahead carrying only the preamble and header, noise-free, with the third and fourth Barker symbol of every four left out
+     - the trim of each branch at 90 % of its reach, in either direction from symbols of one quadrant and from the quadrature part of its correlation at a low signal-to-noise ratio.
+       The margin is narrow: steps of 4.25 kHz lose bytes, and a trim that takes the quadrature part with the wrong Barker signs still follows steps of 2.5 kHz.
+       A branch whose strongest position gains energy in at most two symbols running never detects and is not combined
 
 After every frame received whole, each run reads BRANCH and FREQ of every combined branch and checks the deskew within 2.5 chips of the case's delay, at least the slips that the case's clock offsets force, and the frequency within 30 steps of the case's carrier offset.
 The overrun run holds each branch in turn, and the rate and drift runs keep a register read outstanding through every frame, so answers meet header, payload and trailer bytes.

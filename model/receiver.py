@@ -20,6 +20,8 @@ SFD_TIMEOUT = 160
 EARLY_LATE_CHIPS = 64
 EARLY_LATE_SHIFT = 2
 CORRECTION_DELAY = 2
+# a frequency step is the phase error shifted by the integral shift plus this
+FREQUENCY_SCALE = 5
 LEGAL_5_5 = (16, 18, 48, 50)
 
 LONG_SFD_BITS = tuple(bits_of(LONG_SFD, 16))
@@ -302,7 +304,7 @@ class Lock:
         quadrant = nearest_quadrant(value)
         error = turns_to_units(np.angle(value * np.exp(-0.5j * np.pi * quadrant)))
         phase_step = saturate(error >> receiver.proportional_shift, 20)
-        frequency_step = saturate(error >> receiver.integral_shift, 16)
+        frequency_step = saturate(error >> (receiver.integral_shift + FREQUENCY_SCALE), 16)
 
         # each branch trims by a fixed step toward the decided symbol
         reference_chips = decided * np.exp(0.5j * np.pi * quadrant)

@@ -1753,6 +1753,18 @@ module drx_receiver_tb;
     link_release();
   endtask
 
+  // per-branch trim at 1 Mb/s
+
+  // a trim shift of 8 halves each branch's reach, so a branch that misses some of its steps falls behind
+  task automatic bring_up_trim_shift(input logic [3:0] shift);
+    bring_up(CONTROL_RESET);
+    link_acquire();
+    write_register(REGISTER_LOOP_GAIN, {4'h0, shift, LOOP_GAIN_RESET[7:0]});
+    write_register(REGISTER_CONTROL, RECEIVE_ON);
+    wait_answers();
+    link_release();
+  endtask
+
   // branch 0 is taken out in the payload of the first frame of each pair and let go 0.9 us later, so it
   // searches alone on the rest of that frame until the restart at the frame's end clears its search.
   // lanes 0 and 1 run 50 ppm apart, so each later pair's restart falls about a quarter chip further into
@@ -1990,6 +2002,10 @@ module drx_receiver_tb;
       "cck_clean": begin
         status_in_frames = 1;
         bring_up(RECEIVE_ON);
+      end
+      "trim_dbpsk": begin
+        status_in_frames = 1;
+        bring_up_trim_shift(4'd8);
       end
       "stale_lane_reset", "stale_branch_enable", "stale_reader_hold": run_stale_search();
       "threshold_zero": begin
