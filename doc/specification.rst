@@ -705,6 +705,10 @@ The sign-off command runs it for coverage and mutants, and ``make bench-widths``
      - the trim of each branch at 90 % of its reach, in either direction from symbols of one quadrant and from the quadrature part of its correlation at a low signal-to-noise ratio.
        The margin is narrow: steps of 4.25 kHz lose bytes, and a trim that takes the quadrature part with the wrong Barker signs still follows steps of 2.5 kHz.
        A branch whose strongest position gains energy in at most two symbols running never detects and is not combined
+   * - ``+test=cck_near_ties``
+     - an 11 Mb/s frame of 48 bytes on one noise-free branch, in which twelve symbols lead a codeword of 40 to 47 by one ranking step at ``CORRELATORS`` of 8, where that codeword comes first among equal keys, and win outright at 16
+     - the exact correlation and ranking arithmetic of the correlator for codewords 40 to 47 at ``CORRELATORS`` of 8, where an error of two in a phase-2 term's real part decides the other codeword
+       The ties are lined up with branch 0's weights and the correlators' ring position as an RTL simulation of the case gives them (tests/cases/gen_near_ties.py), so a change to either can move them off, and the case is to be generated again
 
 After every frame received whole, each run reads BRANCH and FREQ of every combined branch and checks the deskew within 2.5 chips of the case's delay, at least the slips that the case's clock offsets force, and the frequency within 30 steps of the case's carrier offset.
 The overrun run holds each branch in turn, and the rate and drift runs keep a register read outstanding through every frame, so answers meet header, payload and trailer bytes.

@@ -1999,7 +1999,7 @@ module drx_receiver_tb;
       "sfd_lock": run_sfd_lock();
       "rx_off_last": run_rx_off_last();
       "result_order": run_result_order();
-      "cck_clean": begin
+      "cck_clean", "cck_near_ties": begin
         status_in_frames = 1;
         bring_up(RECEIVE_ON);
       end
