@@ -139,6 +139,17 @@ The own scripts in the same command read:
 
 The mutant figures of run F are those of the new draw; the clean-clone CI rehearsal of e772b2b gave the same 22 of 30.
 
+Mutants after run F
+-------------------
+
+Two runs were added to the receiver bench after run F and tried in mutants-only runs on the same draw (``signoff run --only mutants``, 632 s and 599 s at 8 jobs).
+``trim_dbpsk`` with ``search_gaps`` makes the trims of two equally strong branches, whose carriers step apart by 7 kHz, each do their own work at 90 % of their reach, and gives one lane a preamble that never gains energy in three symbols running.
+It catches the gained-symbol count reset to 1, branch 2's Barker sign position and branch 1's last trim sign.
+``cck_near_ties`` puts twelve CCK symbols one ranking step from a codeword of correlator 5 at ``CORRELATORS`` of 8 and catches its stuck term bit.
+The draw then reads 25 of 30 (21 by the locked bench alone) and 16 of 20 in control logic, against 22 and 15 in run F.
+Both runs pass at ``CORRELATORS`` of 8 and 16 with every other run (``make bench-widths``), and take 2.3 and 0.5 s of CPU.
+A run that clears a search with a correlation in flight at both cycle parities, for the inverted ``correlation_clean``, failed on the clean RTL in its first form and was not kept.
+
 Worst paths
 -----------
 
