@@ -142,7 +142,7 @@ The mutant figures of run F are those of the new draw; the clean-clone CI rehear
 Mutants after run F
 -------------------
 
-Two runs were added to the receiver bench after run F and tried in mutants-only runs on the same draw (``signoff run --only mutants``, 632 s and 599 s at 8 jobs).
+Two runs were added to the receiver bench after run F and tried in mutants-only runs on the same draw (``signoff run --only mutants`` on 86ff65a and c469297, 632 s and 599 s at 8 jobs).
 ``trim_dbpsk`` with ``search_gaps`` makes the trims of two equally strong branches, whose carriers step apart by 7 kHz, each do their own work at 90 % of their reach, and gives one lane a preamble that never gains energy in three symbols running.
 It catches the gained-symbol count reset to 1, branch 2's Barker sign position and branch 1's last trim sign.
 ``cck_near_ties`` puts twelve CCK symbols one ranking step from a codeword of correlator 5 at ``CORRELATORS`` of 8 and catches its stuck term bit.
