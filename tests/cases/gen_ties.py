@@ -128,8 +128,7 @@ def search(tie, sent, original, trials=20000):
     return fallback or (None, codeword, None)
 
 
-def build(samples=None):
-    case = CASE
+def build(samples=None, case=CASE, name=NAME, generated=GENERATED):
     rng = np.random.default_rng(case["seed"])
     psdu = bytes(rng.integers(0, 256, case["octets"], dtype=np.uint8).tolist())
     chips, header_end = transmit(psdu, RATE_11, case["short"])
@@ -147,23 +146,23 @@ def build(samples=None):
         lanes[0][0][index] = value_i
         lanes[0][1][index] = value_q
 
-    folder = HERE / NAME
+    folder = HERE / name
     folder.mkdir(parents=True, exist_ok=True)
     for k, (in_phase, quadrature) in enumerate(lanes):
-        write_mem(folder / f"lane{k}.mem", [f"{i & 0xFF:02x}{q & 0xFF:02x}" for i, q in zip(in_phase, quadrature)])
+        write_mem(folder / f"lane{k}.mem", [f"{i & 0xFF:02x}{q & 0xFF:02x}" for i, q in zip(in_phase, quadrature)], generated)
 
     data = frame_packet(psdu, RATE_11, int(case["short"]), 0x1)
     expect = [((n == len(data) - 1) << 9) | ((n == 0) << 8) | byte for n, byte in enumerate(data)]
-    write_mem(folder / "expect.mem", [f"{value:03x}" for value in expect])
+    write_mem(folder / "expect.mem", [f"{value:03x}" for value in expect], generated)
     words = [len(expect), 1] + [count] * 4 + [0] * 4
     words += [0, chip_end_sample(antennas[0], start, len(chips) - 1)]
     words += [BRANCH_MARK] + branch_words(antennas, [(start, chips, header_end)])
-    write_mem(folder / "params.mem", [f"{value:08x}" for value in words])
+    write_mem(folder / "params.mem", [f"{value:08x}" for value in words], generated)
     return expect, chips, header_end, lanes
 
 
-def write_mem(path, lines):
-    path.write_text("\n".join([GENERATED] + lines) + "\n")
+def write_mem(path, lines, generated=GENERATED):
+    path.write_text("\n".join([generated] + lines) + "\n")
 
 
 def main():
