@@ -114,22 +114,27 @@ def build(name, case, root, residues=None):
                                             np.random.default_rng(case["seed"] * 10 + k))
         write_mem(folder / f"lane{k}.mem", [f"{i & 0xFF:02x}{q & 0xFF:02x}" for i, q in zip(in_phase, quadrature)])
 
+    expect = write_frames(folder, packets, bursts, antennas, count)
+    return expect, antennas, bursts
+
+
+def write_frames(folder, packets, bursts, antennas, count, generated=GENERATED):
     expect = []
     for data in packets:
         expect += [((n == len(data) - 1) << 9) | ((n == 0) << 8) | byte for n, byte in enumerate(data)]
-    write_mem(folder / "expect.mem", [f"{value:03x}" for value in expect])
+    write_mem(folder / "expect.mem", [f"{value:03x}" for value in expect], generated)
 
     words = [len(expect), len(bursts)] + [count] * 4 + [0] * 4
     latest = max(range(4), key=lambda k: antennas[k].delay)
     for start, chips, _, _ in bursts:
         words += [latest, chip_end_sample(antennas[latest], start, len(chips) - 1)]
     words += [BRANCH_MARK] + branch_words(antennas, [burst[:3] for burst in bursts])
-    write_mem(folder / "params.mem", [f"{value:08x}" for value in words])
-    return expect, antennas, bursts
+    write_mem(folder / "params.mem", [f"{value:08x}" for value in words], generated)
+    return expect
 
 
-def write_mem(path, lines):
-    path.write_text("\n".join([GENERATED] + lines) + "\n")
+def write_mem(path, lines, generated=GENERATED):
+    path.write_text("\n".join([generated] + lines) + "\n")
 
 
 def run_receiver(folder):

@@ -6,8 +6,8 @@ import numpy as np
 HERE = Path(__file__).resolve().parent
 sys.path.insert(0, str(HERE.parents[1] / "model"))
 
-from channel import CHIP_PERIOD, Antenna, chip_end_sample, lane_period, lane_samples
-from gen_cases import BRANCH_MARK, branch_words
+from channel import CHIP_PERIOD, Antenna, lane_period, lane_samples
+from gen_appended import write_frames
 from receiver import BLOCK_SYMBOLS, ENERGY_SHIFT, Acquisition, Branch, Receiver, read_lane, stream_of
 from transmitter import (LONG_SEED, LONG_SFD, RATE_1, RATE_2, SHORT_SEED, SHORT_SFD, bits_of, bits_to_value,
                          frame_packet, header_bits, header_fields, scramble, transmit)
@@ -153,18 +153,7 @@ def build(name, case, root):
                 quadrature[inside] = noisy_q[inside]
         write_mem(folder / f"lane{k}.mem", [f"{i & 0xFF:02x}{q & 0xFF:02x}" for i, q in zip(in_phase, quadrature)])
 
-    expect = []
-    for data in packets:
-        expect += [((n == len(data) - 1) << 9) | ((n == 0) << 8) | byte for n, byte in enumerate(data)]
-    write_mem(folder / "expect.mem", [f"{value:03x}" for value in expect])
-
-    words = [len(expect), len(bursts)] + [count] * 4 + [0] * 4
-    latest = max(range(4), key=lambda k: antennas[k].delay)
-    for start, chips, _, _ in bursts:
-        words += [latest, chip_end_sample(antennas[latest], start, len(chips) - 1)]
-    words += [BRANCH_MARK] + branch_words(antennas, [burst[:3] for burst in bursts])
-    write_mem(folder / "params.mem", [f"{value:08x}" for value in words])
-    return expect
+    return write_frames(folder, packets, bursts, antennas, count, GENERATED)
 
 
 # runs of symbols in which the gapped lane's strongest position gained energy, as the matched filter bins it
