@@ -97,3 +97,11 @@ The prover's limit does not follow ``patience``, so the setting cannot give the 
 ``patience`` stays at 3, the value of release 1.0, and ``make test`` keeps its time.
 The mutant row in signoff/pending now gives this as a limit of the tool, with ``make formal`` standing in for the three proofs.
 The draw, the design and the bench are unchanged.
+
+The mended RTL of release 1.1 brought a new draw, whose figures and later runs are in the run record Release 1.1, receiver mends and run F (sections Mutants after run F and Before and after).
+A mutants-only run on 82bdefd with signoff 1.6d (537 s at its default jobs) again left every proof log empty under ``prlimit --cpu=20``, and the clean-clone CI rehearsal of 30dc2d2 read:
+
+.. code-block:: text
+
+   OPEN  mutants      1 of 2 items passed, 767 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (3 others proved equivalent)
