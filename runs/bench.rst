@@ -99,7 +99,7 @@ The mutant row in signoff/pending now gives this as a limit of the tool, with ``
 The draw, the design and the bench are unchanged.
 
 The mended RTL of release 1.1 brought a new draw, whose figures and later runs are in the run record Release 1.1, receiver mends and run F (sections Mutants after run F and Before and after).
-A mutants-only run on 82bdefd with signoff 1.6d (537 s at its default jobs) again left every proof log empty under ``prlimit --cpu=20``, and the clean-clone CI rehearsal of 30dc2d2 read:
+A mutants-only run on b437386 with signoff 1.6d (537 s at its default jobs) again left every proof log empty under ``prlimit --cpu=20``, and the clean-clone CI rehearsal of 30dc2d2 read:
 
 .. code-block:: text
 
