@@ -3,7 +3,7 @@ set -e
 root=$(cd "$(dirname "$0")/.." && pwd)
 folder=${1:?give a build folder outside the repository}
 shift
-tasks=${*:-"restart_width valid_after_restart gain_strobe_once search_clear_reset phase_loop_restart rotator_strobe_wait early_late_chips read_pointer_clear"}
+tasks=${*:-"restart_width valid_after_restart gain_strobe_once search_clear_reset phase_loop_restart rotator_strobe_wait early_late_chips read_pointer_clear combiner_lag_wait symbol_first_hold chip_spacing barker_decision_timing rotator_sign_hold"}
 
 mkdir -p "$folder"
 python3 "$root/formal/make_mutants.py" "$folder"
