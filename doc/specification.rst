@@ -703,7 +703,7 @@ The sign-off command runs it for coverage and mutants, and ``make bench-widths``
        The payload holds one phase through its first half and the opposite phase through its second, and antenna 2 is at 5 dB over the payload.
        Then a 2 Mb/s frame on antennas 0, 2 and 3, with antenna 1 about 42 chips ahead carrying only the preamble and header, noise-free, with the third and fourth Barker symbol of every four left out
      - the trim of each branch at 90 % of its reach, in either direction from symbols of one quadrant and from the quadrature part of its correlation at a low signal-to-noise ratio.
-       The margin is narrow: steps of 4.25 kHz lose bytes, and a trim that takes the quadrature part with the wrong Barker signs still follows steps of 2.5 kHz.
+       The margin is narrow: steps of 4.25 kHz lose bytes, and a trim that takes the quadrature part with the wrong Barker signs still follows steps of 2.5 kHz (run record Release 1.1, receiver mends and run F, section Mutants after run F).
        A branch whose strongest position gains energy in at most two symbols running never detects and is not combined
    * - ``+test=cck_near_ties``
      - an 11 Mb/s frame of 48 bytes on one noise-free branch, in which twelve symbols lead a codeword of 40 to 47 by one ranking step at ``CORRELATORS`` of 8, where that codeword comes first among equal keys, and win outright at 16

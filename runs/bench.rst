@@ -111,4 +111,4 @@ Survivors 90 (the alignment lag loaded on every wait cycle) and 100 (``symbol_fi
 Survivor 31 (bit 0 of ``last_positive`` inverted at its write and in its hold path) is proved equivalent given that a Barker decision comes exactly six cycles after the symbol's last chip.
 That timing is proved in turn (task barker_decision_timing) from the combiner's chip spacing (task chip_spacing) and from the phase loop's assertion that no symbol or winner arrives while the one before is in its first two stages, which is assumed there and checked only in simulation.
 The mutated RTL of each task is written by formal/make_mutants.py from the tool's description of the mutant in mutants.csv, not taken from the tool's own mutated netlist.
-Each new task was seen to fail once on a bad input (the lag loaded as 4, the flag forced to 1, the decision assumed five cycles after the symbol end, the timing assertion changed to five cycles, the chip threshold lowered with a short alignment wait).
+Each new task was seen to fail once on a bad input in scratch runs that were not committed: undecided induction, which formal/prove.sh counts as a failure, with the lag loaded as 4, the flag forced to 1 or the decision assumed five cycles after the symbol end (where a bounded check of 12 steps also found a trace), and a trace with the timing assertion changed to five cycles or with the chip threshold lowered and a short alignment wait).

@@ -148,6 +148,8 @@ It catches the gained-symbol count reset to 1, branch 2's Barker sign position a
 ``cck_near_ties`` puts twelve CCK symbols one ranking step from a codeword of correlator 5 at ``CORRELATORS`` of 8 and catches its stuck term bit.
 The draw then reads 25 of 30 (21 by the locked bench alone) and 16 of 20 in control logic, against 22 and 15 in run F.
 Both runs pass at ``CORRELATORS`` of 8 and 16 with every other run (``make bench-widths``), and take 2.3 and 0.5 s of CPU.
+The step of ``trim_dbpsk``'s first frame was chosen by a sweep of that step alone, with the generator changed by hand and the RTL of 0a6124f, and none of the sweep's cases committed.
+The clean RTL passed up to 4.0 kHz and lost bytes at 4.25 kHz, the Barker sign mutant was caught from 3.0 kHz but not at 2.5 kHz, and the last trim sign mutant down to 2.5 kHz, so the committed 3.5 kHz leaves about 0.5 kHz either way.
 A run that clears a search with a correlation in flight at both cycle parities, for the inverted ``correlation_clean``, failed on the clean RTL in its first form and was not kept.
 
 Worst paths
