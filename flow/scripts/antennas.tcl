@@ -5,6 +5,7 @@ source [file join [file dirname [info script]] sram_inputs.tcl]
 
 # antenna diodes at the macros
 # the SRAM abstract has no antenna values, so check_antennas passes nets across a macro edge that break the rule
+# tied inputs get one too, because a shared tie cell can reach its pins on Metal5 alone
 set block [ord::get_db_block]
 
 proc add_diode {name net x y} {
@@ -26,17 +27,9 @@ foreach macro [$block getInsts] {
       continue
     }
     if {[$iterm isInputSignal]} {
-      set tied 0
-      foreach other [$net getITerms] {
-        if {[$other isOutputSignal] && [string match sg13g2_tie* [[[$other getInst] getMaster] getName]]} {
-          set tied 1
-        }
-      }
-      if {!$tied} {
-        lassign [$iterm getAvgXY] found x y
-        add_diode macro_antenna_$added $net $x $y
-        incr added
-      }
+      lassign [$iterm getAvgXY] found x y
+      add_diode macro_antenna_$added $net $x $y
+      incr added
     } elseif {[$iterm isOutputSignal]} {
       foreach load [$net getITerms] {
         if {[$load isInputSignal] && [$load getInst] ne $macro} {
