@@ -8,6 +8,7 @@ RTL_DIR ?= $(ROOT)/rtl
 BUILD ?= $(ROOT)/build/flow
 YOSYS ?= $(shell command -v yosys)
 OPENROAD ?= $(shell command -v openroad)
+PYTHON_EXE ?= /opt/eda/bin/python3
 
 # placement and repair repeat exactly only at a fixed thread count
 NUM_CORES := 8
@@ -140,7 +141,8 @@ formal:
 	$(ROOT)/formal/prove.sh $(BUILD)/formal
 
 .PHONY: own-checks gray-buses clock-trees fourstate scan-shift power-modes utilization macro-hold region-density-final path-causes
-own-checks: gray-buses clock-trees fourstate scan-shift power-modes utilization macro-hold region-density-final views-readback path-causes
+.PHONY: strict-antenna strict-antenna-case
+own-checks: gray-buses clock-trees fourstate scan-shift power-modes utilization macro-hold region-density-final views-readback path-causes strict-antenna
 
 gray-buses: parasitics
 	DATABASE=$(FINAL_DATABASE) $(FINAL_PARASITICS) $(OPENROAD_RUN) $(ROOT)/scripts/gray_buses.tcl
@@ -171,6 +173,20 @@ path-causes: parasitics
 	    ENDPOINTS=$(BUILD)/path_causes/$${mode}_$${corner}_$${delay}_endpoints.txt $(OPENROAD_RUN) $(ROOT)/scripts/path_causes.tcl > $(BUILD)/path_causes/$${mode}_$${corner}_$$delay.txt || exit 1; \
 	  echo "$$mode $$corner $$delay"; tail -n 21 $(BUILD)/path_causes/$${mode}_$${corner}_$$delay.txt; \
 	done; done; done
+
+# antenna ratios with each diode counted from the metal that joins it, which signoff's deck does not read
+strict-antenna: finish
+	$(ROOT)/scripts/strict_antenna.sh $(RESULTS)/6_final.gds drx $(BUILD)/strict_antenna
+
+# the same check on a small case of its own, which it must fail on the first and third of three gates
+strict-antenna-case:
+	@mkdir -p $(BUILD)/strict_antenna_case
+	$(PYTHON_EXE) $(ROOT)/tests/cases/antenna/gen_antenna.py $(BUILD)/strict_antenna_case/antenna.gds
+	$(ROOT)/scripts/strict_antenna.sh $(BUILD)/strict_antenna_case/antenna.gds antenna_case $(BUILD)/strict_antenna_case/out \
+	  > $(BUILD)/strict_antenna_case/result.txt; cat $(BUILD)/strict_antenna_case/result.txt
+	grep -q "^STRICT ANTENNA FAIL: 2 gate shapes" $(BUILD)/strict_antenna_case/result.txt
+	grep -q "^over: .*gate polygon: (0.9,0;" $(BUILD)/strict_antenna_case/result.txt
+	grep -q "^over: .*gate polygon: (40.9,0;" $(BUILD)/strict_antenna_case/result.txt
 
 region-density-final: finish
 	DATABASE=$(FINAL_DATABASE) $(OPENROAD_RUN) $(ROOT)/scripts/region_density.tcl

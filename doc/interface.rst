@@ -303,6 +303,8 @@ A branch that is enabled again or let go from hold searches on its own and joins
 When the last combined branch leaves the combining, the frame ends with the aborted bit set.
 An overrun flag is sticky, and is cleared when ``rx_enable`` rises.
 LOOP_LATENCY counts core cycles from the combiner's register that holds the last chip of a symbol to the write of the corrected phase into all four NCOs.
+Every symbol of one modulation takes the same count, 7 for a Barker symbol and ceil(64 / ``CORRELATORS``) + 10 for a CCK symbol (18 at 8 correlators).
+After a frame received whole, bits 7 to 0 therefore read 7 for a frame at 1 or 2 Mb/s and the CCK count for a frame at 5.5 or 11 Mb/s.
 
 Receive enable
 --------------

@@ -710,6 +710,7 @@ The sign-off command runs it for coverage and mutants, and ``make bench-widths``
      - the exact correlation and ranking arithmetic of the correlator for codewords 40 to 47 at ``CORRELATORS`` of 8, where an error of two in a phase-2 term's real part decides the other codeword
        The ties are lined up with branch 0's weights and the correlators' ring position as an RTL simulation of the case gives them (tests/cases/gen_near_ties.py), so a change to either can move them off, and the case is to be generated again
 
+After every frame received whole, the second bench also checks that LOOP_LATENCY reads exactly the count of the frame's rate (interface, section Registers), so a latency counter that stops early fails although it stays under the bound.
 After every frame received whole, each run reads BRANCH and FREQ of every combined branch and checks the deskew within 2.5 chips of the case's delay, at least the slips that the case's clock offsets force, and the frequency within 30 steps of the case's carrier offset.
 The overrun run holds each branch in turn, and the rate and drift runs keep a register read outstanding through every frame, so answers meet header, payload and trailer bytes.
 

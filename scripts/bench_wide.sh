@@ -79,7 +79,7 @@ done
 # runs, four at a time
 run_one() {
   local bench=$1 plusargs=$2 log=$3
-  timeout $run_seconds "$out/$bench/bench" +verilator+seed+1 $plusargs > "$log" 2>&1
+  timeout $run_seconds "$out/$bench/bench" +verilator+seed+1 $plusargs +correlators=$correlators > "$log" 2>&1
   echo $? > "$log.status"
 }
 

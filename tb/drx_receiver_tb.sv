@@ -27,6 +27,7 @@ module drx_receiver_tb;
   localparam int TRAILER_SPACING_HELD_CYCLES = 5;
   localparam int READY_TIMEOUT_CYCLES = 4096;
   localparam int LOOP_LATENCY_LIMIT = 20;
+  localparam int BARKER_LOOP_LATENCY = 7;
   // in quarter chips, and in FREQ steps of 168 Hz (5 kHz)
   localparam int DESKEW_TOLERANCE = 10;
   localparam int FREQ_TOLERANCE = 30;
@@ -234,6 +235,7 @@ module drx_receiver_tb;
   int worst_loop_latency;
   real worst_rx_latency_ns;
   int latency_frames;
+  int correlators = 8;
 
   // configuration link
   bit link_busy;
@@ -261,6 +263,13 @@ module drx_receiver_tb;
       7'h0C, 7'h0D, 7'h0E, 7'h0F: return $sformatf("FREQ%0d", address - 7'h0C);
       default: return $sformatf("address 0x%02h", address);
     endcase
+  endfunction
+
+  // loop latency of a frame received whole, from the specification's loop table
+  function automatic int frame_loop_latency(input int rate);
+    if (rate < 2)
+      return BARKER_LOOP_LATENCY;
+    return (64 + correlators - 1) / correlators + 10;
   endfunction
 
   function automatic int chips_per_byte(input int rate);
@@ -903,6 +912,9 @@ module drx_receiver_tb;
       end
       if (answer.after_complete_frame && data[7:0] == 8'h00)
         fail("LOOP_LATENCY reads 0 after a complete frame");
+      if (answer.after_complete_frame && answer.frame >= 0 && data[7:0] != 8'(frame_loop_latency(frame_rate[answer.frame])))
+        fail($sformatf("LOOP_LATENCY reads %0d after frame %0d, expected %0d for its rate", data[7:0], answer.frame,
+                       frame_loop_latency(frame_rate[answer.frame])));
     end
   endfunction
 
@@ -1122,8 +1134,10 @@ module drx_receiver_tb;
       wait_cycles(24);
       link_acquire();
       register_expectation(REGISTER_LOOP_LATENCY, value, mask, kind);
+      read_frame = f;
       cfg_read_expect(REGISTER_LOOP_LATENCY, value, mask, kind, 0, 1,
                       complete && resets == core_reset_count && trailers_read == trailers_seen, taken);
+      read_frame = -1;
       read_register(REGISTER_FRAME_RESULT);
       read_register(REGISTER_STATUS);
 
@@ -1946,6 +1960,7 @@ module drx_receiver_tb;
 
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
+    void'($value$plusargs("correlators=%d", correlators));
     period_ns = 7.2727;
     if ($value$plusargs("period_ns=%s", period_text))
       period_ns = period_text.atoreal();
