@@ -87,7 +87,7 @@ Bench runs are named by their plusarg, and flow runs by the report that shows th
      - With the size check's ratio of 1.5, a size entry of 66,000 cells, twice the plan, would let a netlist of 99,000 cells pass.
      - serious, not met
      - The size entry is the plan's 33,000 instances, so the check's bar is 49,500 logic cells.
-       The synthesized netlist has 74,147 logic cells with ``CORRELATORS`` at 8 (run F), 2.2 times the plan, and the check fails; the miss stands in signoff/pending with its cause (the specification, section Size).
+       Sign-off's size check counts 74,589 logic cells with ``CORRELATORS`` at 8 (run G), 2.3 times the plan, and fails; the miss stands in signoff/pending with its cause (the specification, section Size).
      - sizing run record, and the size figure of every signoff run
    * - R11
      - The receive-latency steps added to 381 ns, the text gave 310 ns, and the strobe margin of one chip (91 ns) was missing.

@@ -90,7 +90,7 @@ Size
 ~~~~
 
 The requirements plan about 33,000 instances, and sign-off's size check passes a synthesized netlist of up to 1.5 times that (49,500 logic cells, buffers and ties aside).
-The synthesized netlist has 74,147 logic cells (12,714 flip-flops) with ``CORRELATORS`` at 8 (sign-off's size check, run F), so the size target is missed by a factor of 2.2.
+Sign-off's size check counts 74,589 logic cells (12,714 flip-flops) in run G's layout with ``CORRELATORS`` at 8 (74,147 in run F, of the same synthesis), so the size target is missed by a factor of 2.3.
 The first synthesis of the full RTL gave 77,402 logic cells at 8 and 84,726 at 16.
 The difference lies in every unit's arithmetic (the matched filter's bins, products and CORDIC, the rotator's trim history, the maximum search), not in one unit, and the per-unit counts are in the run records.
 ``CORRELATORS`` stays at 8, the smallest value that the requirements accept.
@@ -731,6 +731,9 @@ The project's own scripts check what the sign-off command does not measure.
      - each of the five trees over all its sinks, macro clock pins included, at the slow and fast corners, skew at most 0.6 ns on core and 0.5 ns on the lanes, insertion delay at most 2.7 ns
    * - idle and full-load power
      - standard-cell power of the routed block at the typical corner, full load with the activity of ``+test=workload`` and idle with receive off and all four lane clocks running, idle at most 15 % of full load, with both activity sources named in the report
+   * - stricter antenna reading
+     - the kit's antenna deck on the final GDS with each diode counted only from the metal level that joins it to the gate, as the technology LEF counts it, because the SRAM abstract has no antenna values and the kit's deck counts a diode that only a higher metal joins.
+       No gate shape may be above a ratio of 220, and every one at 200 or more is listed
    * - utilization and floorplan check
      - the placed block and the flow's settings against the section Floorplan: utilization of about 53 %, the 3:2 outline with the long side south, macro columns and orientations, keep-outs, pin edges and order, no signal above Metal5, scan chains by count and domain.
        It runs in CI after global placement.

@@ -225,3 +225,12 @@ Up to the placement they use placement parasitics and ideal clocks, from the clo
      - 0
      - 0
      - 52.45% utilization
+   * - `run G <antenna_diodes.rst>`_, a diode beside every SRAM input
+     - a2c1713, signed off on bce500c
+     - ``make finish`` on an empty build folder, ``signoff run --record`` (OPEN, mutants and size; every own script passes but region density, the stricter antenna reading at 200.3 standing)
+     - +0.0971
+     - 0
+     - +0.0604
+     - 0
+     - 0
+     - 52.68% utilization, 2,870 antenna diodes
