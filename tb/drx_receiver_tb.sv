@@ -265,7 +265,7 @@ module drx_receiver_tb;
     endcase
   endfunction
 
-  // loop latency of a frame received whole, from the specification's loop table
+  // loop latency of a frame received whole
   function automatic int frame_loop_latency(input int rate);
     if (rate < 2)
       return BARKER_LOOP_LATENCY;
