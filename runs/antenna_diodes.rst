@@ -83,7 +83,7 @@ The four-state simulation and the views' read-back also passed, and ``make path-
      - +2.904
    * - func setup endpoints within 0.3 ns at slow (path-causes)
      - 51
-     - 61
+     - 54
    * - strict antenna reading, worst ratio
      - 225 (inside ring 0's upper macro)
      - 200.3 (two gates of one flop, standing)
